@@ -1,0 +1,248 @@
+Citadel-CLAT specification
+==========================
+
+Citadel-CLAT is one flat block, `clat`, with a 1.0 GHz core clock, a 500 MHz
+control clock and ten SRAM macros in ASAP7. What is seen at its ports and
+registers is given in the Citadel-CLAT interface document. This document
+gives the units, the pipelines, the memories, the floorplan, the clocking and
+the supply, and derives their sizes and margins.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - clock
+     - function
+   * - `u_core_reset`, `u_ctl_reset`
+     - `clat_reset_sync`
+     - clk, ctl_clk
+     - two-stage reset synchronizer with test bypass
+   * - `u_regfile`
+     - `clat_regfile`
+     - ctl_clk
+     - AXI4-Lite slave, configuration registers, interrupt
+   * - `u_control`
+     - `clat_control`
+     - clk
+     - enable, drain, clear and BIST sequencing; active configuration
+   * - `u_counters`
+     - `clat_counters`
+     - clk
+     - event counters and their read port
+   * - `u_upstream`
+     - `clat_upstream`
+     - clk
+     - LAN parser, hash, upstream beat buffer, IPv6 translator, realigner, WAN
+       output
+   * - `u_downstream`
+     - `clat_downstream`
+     - clk
+     - WAN parser, downstream beat buffer, reassembly, IPv4 rebuild, LAN
+       output arbiter
+   * - `u_table`
+     - `clat_nat_table`
+     - clk
+     - lookup core at the spine, pending inserts, and eight bank slices with
+       their banks
+   * - `u_bist`
+     - `clat_bist`
+     - clk
+     - March C- controller for the ten macros
+
+Each macro sits in a wrapper: `clat_bank` around `fakeram_256x64` and
+`clat_beat_buffer` around `fakeregfile_128x64`. A wrapper holds the BIST
+multiplexers, the BIST compare with its fail flag, and a clock gate
+(`clat_clock_gate` around `ICGx1_ASAP7_75t_L`) that passes the macro clock only
+in a cycle with an access. The reset synchronizer and the clock gate are the
+only modules that instantiate kit cells or hold logic other than flip-flops
+with synchronous resets. The project's simulation models of both macros are in
+`rtl/models/` and write plainly (the stored word is replaced).
+
+All logic in the core uses the active-high synchronous reset `core_reset`, and
+all logic in the control domain uses `ctl_reset`, both from the synchronizers.
+
+Internal interfaces
+-------------------
+
+Signal names below are the port names of the modules. All are synchronous to
+`clk` unless stated. "Registered" means driven straight from a flip-flop.
+
+Lookup and table (`clat_nat_table`)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - `fwd_valid`, `fwd_set`, `fwd_key`
+     - in
+     - 1, 7, 50
+     - forward lookup request, registered by the requester; at most one in
+       any four consecutive cycles. `fwd_key` is {code, address, port}
+   * - `fwd_result_valid`, `fwd_result_hit`, `fwd_result_index`
+     - out
+     - 1, 1, 10
+     - registered, exactly three cycles after `fwd_valid`; on a miss the key
+       has been inserted at `fwd_result_index`, and `fwd_result_evict` (1)
+       tells that a valid entry was replaced
+   * - `rev_valid`, `rev_index`, `rev_ready`
+     - in, in, out
+     - 1, 10, 1
+     - reverse lookup request; taken in a cycle with `rev_ready` high
+   * - `rev_result_valid`, `rev_result_entry`
+     - out
+     - 1, 51
+     - registered; results in request order, four to eight cycles after the
+       request. Entry bits: 31:0 address, 47:32 port, 49:48 code, 50 valid
+   * - `frag_write_valid`, `frag_write_block`, `frag_write_word`,
+       `frag_write_data`
+     - in
+     - 1, 6, 4, 64
+     - fragment word write; bank = word[2:0], bank address = {1, block,
+       word[3]}
+   * - `frag_write_ready`
+     - out
+     - 8
+     - registered, one bit per bank: its write queue can take one more word
+   * - `frag_read_valid`, `frag_read_block`, `frag_read_word`,
+       `frag_read_ready`
+     - in, in, in, out
+     - 1, 6, 4, 8
+     - fragment word read request, as for writes
+   * - `frag_read_data_valid`, `frag_read_data`
+     - out
+     - 1, 64
+     - read data, registered, in request order
+   * - `table_read_valid`, `table_read_index`, `table_read_ready`
+     - in, in, out
+     - 1, 10, 1
+     - register-file table read
+   * - `table_read_done`, `table_read_entry`
+     - out
+     - 1, 51
+     - registered result of the table read
+   * - `clear_start`, `clear_busy`
+     - in, out
+     - 1, 1
+     - clears all entries and victim pointers in 128 cycles
+   * - `idle`
+     - out
+     - 1
+     - no pending insert, no queued fragment word, no outstanding read
+   * - BIST bus, `bist_fail[7:0]`
+     - in, out
+     -
+     - see `clat_bist`
+
+A bank port serves, in each cycle and in this order: the forward lookup, the
+reverse lookup, an insert, a fragment write, a fragment read, a table read
+and the clear. A fragment read is therefore served only when that bank's
+write queue is empty, so a read that was requested after a write to the same
+word returns the written data.
+
+Pending inserts are kept in the lookup core, each with its set, way and
+entry, from the cycle in which the miss is registered until the bank write is
+done. Every forward lookup, reverse lookup, table read and victim choice sees
+a pending entry in place of the bank's word at its set and way, so the next
+packet of a flow sees the insert and no packet hits an entry that a pending
+insert replaces.
+
+Upstream (`clat_upstream`)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ports: the `lan_in_*` and `wan_out_*` pins; the forward lookup signals of the
+table; the active configuration; `accept` (in, from `clat_control`: a new
+packet may start on `lan_in`); `idle` (out: no packet held); event strobes to
+the counters; the beat buffer's BIST bus and fail flag; `scan_en`.
+
+Downstream (`clat_downstream`)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ports: the `wan_in_*` and `lan_out_*` pins; the reverse lookup and fragment
+signals of the table; the active configuration; `accept`; `flush_contexts`
+(in, a one-cycle strobe that frees every context that is not being read out,
+given only while `accept` is low and the unit is idle); `idle`; the
+reassembly timeout event; event strobes to the counters; the beat buffer's
+BIST bus and fail flag; `scan_en`.
+
+Control (`clat_control`)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inputs: `enable` and `bist_request` from the register file (ctl_clk flops
+read directly), the `bist_start` pin, the config registers of the register
+file, `idle` of the upstream, downstream and table, `clear_busy`, `bist_busy`
+and `bist_done` of the BIST controller. Outputs: `accept_up`, `accept_down`,
+the active configuration (registered), `clear_start`, `flush_contexts`,
+`bist_run` and the status bits. Event outputs to the control domain are held
+for two core cycles so that exactly one `ctl_clk` edge sees each.
+
+Counters (`clat_counters`)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One increment input per counter, 0 to 2 per cycle, and a read port: the
+register file drives `counter_select` (5 bits, from a ctl_clk flop) and reads
+`counter_value` (32 bits, registered) two core cycles later.
+
+BIST bus
+~~~~~~~~
+
+`clat_bist` drives one bus to all ten wrappers: `bist_mode` (macros belong to
+BIST), `bist_access`, `bist_write`, `bist_address` (8 bits), `bist_data`
+(1 bit, replicated over the word) and `bist_compare`. A wrapper whose macro
+has 128 words ignores accesses with `bist_address[7]` set. In the cycle after
+a read with `bist_compare` set, the wrapper compares the read data with the
+replicated `bist_data` of that read and sets its sticky `bist_fail`, which
+`bist_clear` resets at the start of a test.
+
+Upstream pipeline
+-----------------
+
+Cycle 0 is the cycle in which the first LAN beat is accepted; beat k is in the
+input register in cycle k + 1. The key is complete when beat 3 (bytes 24 to
+31, holding the ICMP identifier) is in the input register, and it is
+registered for every protocol at the end of cycle 4. The set is hashed in
+cycle 5 and the request is registered at the end of it. The slices register
+it at the end of cycle 6, the banks are read at the end of cycle 7, and the
+hit, way and victim are registered at the end of cycle 8. This is the
+one-cycle lookup.
+
+The drop decision is known from the header at beat 3, so the IPv6 header,
+which needs no lookup result, starts as soon as the decision is registered.
+The beats wait in the upstream beat buffer. The public port and the adjusted
+checksum join the stream at beat 5 (ports) and at the checksum's beat (5 for
+UDP and ICMP, 7 for TCP), so the result arrives in time without contention.
+The realigner joins the upper half of IPv4 beat k with the lower half of beat
+k + 1, because the IPv6 header is 20 bytes longer.
+
+Downstream pipeline
+-------------------
+
+The port is at IPv6 beat 5, and its index is registered at the end of cycle 6.
+The reverse lookup returns in cycle 11 at the earliest, and the first IPv4
+beat is loaded into the output register at the end of cycle 11, so it is
+accepted in cycle 12. The header checksum is the sum of fields known early
+and the private address from the entry, added in the cycle after the entry
+arrives, for beat 1.
+
+Reassembly writes each fragment data beat to the bank of its word, word w in
+bank w mod 8 at address 128 + 2 x block + (w mod 16) / 8, where the block is
+the context's block for words w / 16 x 16 to w / 16 x 16 + 15. A datagram is
+read out in word order once complete, looked up by its stored port, and
+joins the IPv4 rebuild at a packet boundary.
+
+Bank budget
+-----------
+
+The smallest packet is a 28-byte UDP or ICMP datagram: 4 IPv4 beats and 6
+IPv6 beats. Upstream, a forward lookup and an insert can come every 4 cycles
+while the beat buffer fills, which is 0.5 of a bank's cycles. Downstream, a
+reverse lookup comes every 6 cycles, 1/6 of one bank's cycles on average. A
+fragment stream writes one word to each bank every 8 cycles and its read-out
+reads one, 0.25. Together that is 0.92 of a bank's cycles.
