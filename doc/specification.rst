@@ -246,3 +246,87 @@ while the beat buffer fills, which is 0.5 of a bank's cycles. Downstream, a
 reverse lookup comes every 6 cycles, 1/6 of one bank's cycles on average. A
 fragment stream writes one word to each bank every 8 cycles and its read-out
 reads one, 0.25. Together that is 0.92 of a bank's cycles.
+
+Floorplan
+---------
+
+The outline is a strip with an aspect ratio of 4:1, the long edges north and
+south. Its core area is the synthesized standard-cell area, with every flop
+counted as the scan flop `SDFHx1` (0.3645 um2) that replaces it after
+floorplan, plus the ten macros (8 x 702.2 um2 + 2 x 280.9 um2 = 6,180 um2),
+at 53% utilization. The outline is fixed at RTL freeze.
+
+The macros form one row along the middle of the strip, about 18 um from each
+long edge. The lookup core and the two beat buffers sit at a spine near the
+middle of the length, and the LAN and WAN pins are centred on the spine on the
+north and south edges. Banks 0 to 3 lie west of the spine mirrored (MY), so
+that their pins face east, and banks 4 to 7 lie east of it unmirrored (R0),
+with their pins facing west. Each bank slice is placed in the channel on its
+bank's pin side, about 14 um wide. The north band holds the LAN-side logic
+(upstream parser, downstream IPv4 output), the south band the WAN-side logic
+(downstream parser, reassembly, upstream IPv6 output), and the east end the
+register file, counters, BIST controller and the east-edge pins. Macros keep
+a 2 um halo, and the slice channels are held near 60% placement density.
+
+Signals are routed on M1 to M7. M8 and M9 carry only the supply.
+
+Clock tree
+----------
+
+`clk` enters on the north edge at the spine and feeds a trunk along the macro
+row, with branches into each channel. Each macro clock pin is driven by the
+clock gate in its wrapper, which is placed beside the bank's pins and hung on
+the register tree of its slice, so the banks and their compare registers are
+balanced. Clock wires are estimated and routed on M5 and M6 with double width
+and spacing. `ctl_clk` has its own small tree at the east end, and hold repair
+covers the paths between the two domains.
+
+Supply
+------
+
+The package bumps land on M9 at a 40 um pitch. The bump array is centred on
+the block, with columns 20 um either side of the vertical centre line and
+every 40 um beyond, and rows 20 um either side of the horizontal one. Columns
+alternate between VDD and VSS, VDD on the column just east of the centre, so
+each rail gets the same number of columns. Only bumps whose centres lie at
+least 10 um inside the outline feed the block, and they are the only sources
+in the static IR analysis. At a width of about 316 um the columns at 20, 60,
+100 and 140 um either side of the centre qualify, and at a height of about
+79 um the two rows do, so each rail has 8 bumps.
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, M8 straps, and M9
+straps under every bump column. The macros' M4 supply pins are strapped on
+M5.
+
+Static drop is linear in the load current, so the limit of 3% at 1.25 times
+the virus power is a limit of 2.4% at the virus power, on each rail, at every
+cell and SRAM supply pin, at the slow corner. Each macro clock is gated by
+its access enable, so the Liberty charges 2.69 pJ for an access, which is at
+or above the stated 2.5 mW and 1.5 mW at one access per cycle. The analysis
+therefore uses the Liberty's power with nothing added, and the macro power at
+the virus's access rates is an estimate, because the SRAM views are abstract
+and typical-only.
+
+Timing budget
+-------------
+
+At the slow corner the core cycle is 1,000 ps less 30 ps of setup
+uncertainty, with 5% derates on every cell and net and 10% on the
+typical-only macros. The one-cycle lookup spends about 240 ps in the bank
+(218 ps with the 10% derate), 130 ps in the 50-bit compare in the slice,
+100 ps on a match bit across about 120 um to the spine, 80 ps in way select,
+victim choice and bypass, and 30 ps in setup, which leaves about 390 ps for
+clock skew and wire. Hold is checked at the fast corner with 8 ps of
+uncertainty. SLVT is held under 25% of the cells, and LVT is the base
+flavour.
+
+Test
+----
+
+Scan flops replace the plain flops on the database after floorplan, because
+the flow's own scan replacement fails on ASAP7, and `DFFHQx4`, which has no
+scan twin, is not used. Eight chains are stitched by location after global
+placement, chain 7 holding the `ctl_clk` domain, and no chain ends on a
+synchronizer's first stage. Clock gates are `ICGx1_ASAP7_75t_L` behind a
+wrapper, with `scan_en` on `SE`. A shift simulation flushes every chain on the
+final netlist, and the memory BIST runs there too.

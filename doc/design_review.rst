@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it.
+Each finding below had a failing case, which was worked through the plan by
+hand. The plan was changed as stated, and the named test or run covers the
+fix. Cases 14 to 16 came from a second reading of the plan and the
+requirements.
+
+Test names refer to runs of the top-level testbench (`+test=NAME`) and to the
+named cases printed inside them (`case NAME`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Fragments of words 0 to 63 and 63 to 126 and a last fragment reach the
+       received count while word 127 was never written, so stale buffer words
+       are sent. A duplicate either passes or discards a complete datagram.
+     - high
+     - A 16-bit received mask for each block. A duplicate is dropped and the
+       datagram kept, a partial overlap discards it, and a complete context no
+       longer matches.
+     - `+test=reassembly`, cases `duplicate`, `partial_overlap`,
+       `duplicate_lost_same_size`
+   * - 2
+     - Eight 1,480-byte datagrams need 96 blocks of 128 bytes, and the pool
+       holds 64, so a datagram is dropped while contexts are free.
+     - high
+     - The guarantee is stated as `REASSEMBLY_CONTEXTS` datagrams of up to
+       8 KiB divided by that number. A fragment that finds no block discards
+       its datagram and is counted.
+     - `+test=reassembly`, cases `contexts_full`, `pool_exhausted`
+   * - 3
+     - With set s full and way 3 the victim of flow X, a packet of the evicted
+       flow Y reads bank 3 before the insert is written and leaves with X's
+       port.
+     - high
+     - Pending inserts keep set, way and entry, and replace the bank word in
+       every lookup, reverse lookup, table read and victim choice.
+     - protocol model `lookup_pipeline`; `+test=review`, cases
+       `evict_return`, `insert_behind_reverse`
+   * - 4
+     - The ICMP identifier is in bytes 24 and 25, so a key registered after
+       beat 2 maps every ping of a host to one entry, and the ICMP type word
+       was left out of the checksum adjustment.
+     - high
+     - The key is registered after beat 3 for every protocol, and the type
+       word is part of the adjustment in both directions.
+     - `+test=review`, case `icmp_two_identifiers`
+   * - 5
+     - The shipped bank model ORs each write, so an eviction stores the OR of
+       two entries, a cleared table stays unknown from a random start, and a
+       March test cannot pass.
+     - high
+     - Plain-write models of both macros are written and named for every
+       simulation.
+     - `+test=review`, case `eviction_data`; `+test=bist_register`; BIST on
+       the final netlist
+   * - 6
+     - BIST started during traffic sends buffered packets with March data
+       and completes contexts whose blocks were overwritten.
+     - high
+     - A start stops both inputs at a packet boundary, waits until the block
+       holds no packet, discards the contexts, runs the test and clears the
+       table before the inputs reopen.
+     - `+test=bist_register`, `+test=bist_pin`
+   * - 7
+     - A control reset alone returns prefixes, seed and port base to reset
+       values while the core translates, and flows hashed with the old seed
+       are stranded.
+     - medium
+     - `enable`, cleared by either reset, stops new packets. The
+       configuration can be written only while it is clear, and setting it
+       clears the table.
+     - `+test=reset_control`, cases `ctl_reset_held_packets`,
+       `traffic_before_enable`
+   * - 8
+     - With `rst_n` falling mid-cycle the registered `tready` still shows 1 at
+       the next edge while the input register is reset, so a beat is lost.
+     - medium
+     - Every `tready` and `tvalid` output is gated by the internal reset,
+       which is now a registered signal (see case 15), and the integration
+       notes say that a core reset ends an output packet without `tlast`.
+     - `+test=reset_core`, case `no_handshake_after_reset`
+   * - 9
+     - A WAN packet to port 22 indexes some entry and reaches a private host.
+     - medium
+     - A destination port outside the 1,024 ports from `PORT_BASE` is dropped
+       and counted.
+     - `+test=review`, cases `port_below_range`, `port_above_range`
+   * - 10
+     - An IPv4 UDP checksum of 0x0000 adjusted incrementally gives a wrong
+       IPv6 checksum, and an adjusted 0x0000 is illegal in IPv6.
+     - medium
+     - An upstream UDP datagram with a zero checksum is dropped and counted,
+       and an adjusted 0x0000 is sent as 0xFFFF.
+     - `+test=review`, cases `udp_zero_checksum`, `udp_adjusted_zero`
+   * - 11
+     - A 28-byte packet is 6 IPv6 beats, so a fixed 8-cycle slot moves 0.75
+       beat per cycle and still meets 8 cycles per packet, and the bank
+       budget assumed 8-cycle packets.
+     - medium
+     - The figures are beats per cycle and must be 1.0, and the bank budget
+       is derived at 0.92 of a bank's cycles.
+     - `+test=workload` (both figures)
+   * - 12
+     - The bank Liberty charges 1.345 pJ on every clock edge, 2.82 mW whether
+       accessed or not.
+     - medium
+     - Each macro clock is gated by its access enable, and the Liberty's
+       power is used unchanged and reported as an estimate.
+     - power and IR run of the first full pass
+   * - 13
+     - Swapping every flop for `SDFHx1` raises placed utilization from 53%
+       to 56%, and at 300 um only three VSS bump columns lay inside the
+       outline.
+     - medium
+     - The outline counts every flop as its scan flop, and the bump array is
+       centred with alternating columns, 8 bumps a rail.
+     - CI floorplan check of placed utilization; IR run of the first full
+       pass
+   * - 14
+     - Packets wait in the upstream beat buffer behind a stalled `wan_out`
+       when `ctl_rst_n` asserts alone. The configuration flops reset, and the
+       core, which read them directly, builds the held packets' headers from
+       reset values. Clearing `enable` and writing a new prefix does the
+       same, and setting `enable` again clears the table under packets still
+       in flight.
+     - high
+     - The core holds an active copy of the configuration, loaded only when
+       `enable` is set and the core holds no packet. The contexts are
+       discarded and the table is cleared only then.
+     - `+test=reset_control`, cases `ctl_reset_held_packets`,
+       `reconfigure_while_held`
+   * - 15
+     - An asynchronously asserted reset drops `wan_out_tvalid` at an
+       arbitrary phase in the framer's setup window, and `enable`, reset
+       asynchronously, can go metastable while the running core reads it.
+     - high
+     - Both resets are synchronized for assertion and release. The internal
+       resets and the gates on `tready`, `tvalid` and the AXI4-Lite handshakes
+       are registered signals, timed as ordinary paths.
+     - `+test=reset_core`, `+test=reset_control`, `+test=reset_both`; the
+       constrained and crossings checks of sign-off
+   * - 16
+     - Fragments of words 0 to 3 and 8 to 9 with more to follow, then words 6
+       and 7 as the last fragment, give 8 distinct words for a length of 8,
+       and words 4 and 5 were never written.
+     - high
+     - A fragment that reaches beyond the known end, a second last fragment
+       with another end, or a last fragment ending below a received word
+       discards the datagram.
+     - `+test=reassembly`, case `missing_words`
