@@ -185,7 +185,10 @@ again, which clears the table. While the core is in reset the register file
 answers every access, and an access to a core register (counters, `STATUS`
 bits from the core, the table) returns SLVERR.
 
-A control reset alone resets every `ctl_clk` flop. `enable` and the
+A control reset alone resets every `ctl_clk` flop except the two request
+toggles for BIST and table reads, which only a core reset clears, because a
+toggle that changed under a control reset would be taken as a new request.
+`enable` and the
 configuration registers return to their reset values. The core keeps its own
 active copy of the configuration, so packets already accepted are translated
 with it. The core sees `enable` clear, stops accepting packets at the next
@@ -658,8 +661,9 @@ A rising edge of `bist_start`, or a write of 1 to `CONTROL.bist_start`,
 starts the memory BIST. Both inputs stop at their next packet boundary, the
 core waits until it holds no packet, and every reassembly context is
 discarded. A March C- test then runs on all ten macros in parallel, and the
-table is cleared afterwards. `bist_done` rises, with `bist_fail` and the
-status registers, and `IRQ_STATUS.bist_done` is set. If `enable` is set and
+table is cleared afterwards. `bist_done` and `bist_fail` rise at the end of
+the March test. `STATUS.bist_done`, `STATUS.bist_fail`, `BIST_RESULT` and
+`IRQ_STATUS.bist_done` follow when the table clear after the test has ended. If `enable` is set and
 `running` was set before, the inputs accept packets again after the clear.
 `bist_done` stays high until the next start or a core reset.
 

@@ -180,8 +180,11 @@ read directly), the `bist_start` pin, the config registers of the register
 file, `idle` of the upstream, downstream and table, `clear_busy`, `bist_busy`
 and `bist_done` of the BIST controller. Outputs: `accept_up`, `accept_down`,
 the active configuration (registered), `clear_start`, `flush_contexts`,
-`bist_run` and the status bits. Event outputs to the control domain are held
-for two core cycles so that exactly one `ctl_clk` edge sees each.
+`bist_run` and the status bits. Requests from the control domain and events
+to it are toggles, each compared with a registered copy on the receiving
+side, so that no event is lost or doubled at the 2:1 clock ratio. The
+sequencer's states are given in the section on control, registers and
+resets.
 
 Counters (`clat_counters`)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
