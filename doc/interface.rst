@@ -468,6 +468,14 @@ drops the packet with its counter.
    * - for UDP, the checksum is not 0
      - `UP_DROP_UDP_ZERO`
 
+The `tlast` check of the first row can only be made on beats 0 to 3, because
+the IPv6 header may be on `wan_out` before a later beat arrives. A packet whose
+`tlast` comes on a later beat than ceil(T/8) - 1 is sent at length T and the
+extra beats are discarded. A packet whose `tlast` comes after beat 3 but before
+beat ceil(T/8) - 1 is sent at length T with zero bytes in place of the missing
+beats, and `lan_in_tready` is held low while they are supplied. Both are
+counted in `UP_PACKETS`.
+
 The length checks are made with the IHL as sent, so a packet with options
 that is long enough for its protocol is counted under `UP_DROP_OPTIONS`. The
 IPv4 header checksum and the TTL are not checked.
@@ -552,6 +560,15 @@ ceil((40 + P)/8). The block's own IPv6 address A is `SRC_PREFIX` followed by
      - `DN_DROP_PORT`
    * - the entry at that index is valid and of the packet's protocol
      - `DN_DROP_ENTRY`
+
+A `tlast` that disagrees with P is found in time to drop the packet only
+within its first 8 beats (64 bytes). A longer direct packet whose `tlast`
+disagrees is sent as far as it was received, ended with `tlast`, or at its
+stated length if `tlast` comes later, and is counted only in
+`DN_DROP_MALFORMED`. A fragment whose length error is found after more than
+two of its data words have entered reassembly discards its datagram and is
+counted only in `DN_DROP_MALFORMED`; a shorter one is dropped before
+reassembly and leaves its datagram intact.
 
 The header length is 20 for TCP, 8 for UDP and ICMPv6, and 8 plus 8 for a
 fragment header with the first 8 bytes of upper-layer data where the offset is
