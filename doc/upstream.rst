@@ -53,23 +53,27 @@ beat 3, and a stalled `wan_out` only delays the issue of beats.
      - Beat 2. Destination address, source port and ICMP type are
        registered, and beat 2 is written to the buffer.
    * - 4
-     - Beat 3. The drop decision is taken, the descriptor and the NAT key
-       are written, and beat 3 is written to the buffer.
+     - Beat 3. The drop decision is taken, the NAT key is registered, and
+       beat 3 is written to the buffer.
    * - 5
-     - The set is hashed and the request registered. The checksum terms of
-       beats 1 to 3 are folded into the descriptor sum, and IPv6 beat 0 is
-       issued.
+     - The descriptor is written from the header registers, the set is
+       hashed and the request registered. The checksum terms of beats 1 to
+       3 are folded into the descriptor sum.
    * - 6
-     - `fwd_valid` is high, and IPv6 beat 0 is assembled.
+     - `fwd_valid` is high, and IPv6 beat 0 is issued with its header word.
    * - 7
-     - IPv6 beat 0 is in the assembly register.
+     - IPv6 beat 0 is assembled.
    * - 8
-     - IPv6 beat 0 is on `wan_out` (latency 8).
+     - IPv6 beat 0 is in the assembly register.
    * - 9
-     - `fwd_result_valid` is high, and the public port is registered.
+     - IPv6 beat 0 is on `wan_out` (latency 9). `fwd_result_valid` is
+       high, and the public port is registered.
    * - 10
-     - The public port is added to the sum, and IPv6 beat 5 is issued.
+     - The public port is added to the sum.
    * - 11
+     - IPv6 beat 5 is issued, and the port and checksum of the head
+       descriptor are registered.
+   * - 12
      - IPv6 beat 5 takes the port and the checksum in its assembly cycle.
 
 IPv6 beat m reads IPv4 beat m - 2 from the buffer in its issue cycle. The
@@ -79,11 +83,20 @@ the lower half of IPv4 beat m - 2. Beat 4 reads IPv4 beat 2 only to keep its
 upper half. The last beat reads nothing when all its bytes come from the kept
 half.
 
-The descriptor is written in cycle 4 and beat 5 can be issued in cycle 10 at
-the earliest, so the public port and the sum are always in place before beat
-5 is assembled. The TCP checksum is at IPv6 beat 7. Its input word arrives
-with IPv4 beat 4 after the decision, so it is kept in the descriptor and added
-to the sum in the issue cycle of the beat that carries it.
+Every field that an issued beat needs is selected from the head descriptor
+and registered in its issue cycle, so the assembly cycle contains no
+descriptor select. The descriptor is written in cycle 5 and beat 5 can be
+issued in cycle 11 at the earliest, one cycle after the public port is added
+to the sum, so the port and the sum are in place when they are registered.
+The TCP checksum is at IPv6 beat 7. Its input word arrives with IPv4 beat 4
+after the decision, so it is kept in the descriptor and added to the sum in
+the cycle before the beat that carries it is issued.
+
+The wide selects are driven by one-hot copies of the slot pointers, one for
+the descriptor writes, one for the header fields and one in the checksum
+unit, and a one-hot copy of the beat position enables the header registers.
+The LAN input data register, the issue stage registers and the assembly
+register load on every edge, because their valid flags qualify every use.
 
 State
 -----
@@ -107,8 +120,9 @@ State
      - 7 x 16 bits
      - partial sums of beats 1 to 3
    * - configuration sum
-     - 16 bits
-     - ones' complement sum of the two prefixes and `PUBLIC_ADDR`
+     - 14 + 91 bits
+     - word ring, running and folded sums of the two prefixes and
+       `PUBLIC_ADDR`
    * - descriptors
      - 3 x 132 bits
      - TOS, payload length, last beat and its byte count, hop limit,
@@ -117,6 +131,10 @@ State
    * - beat buffer
      - 128 x 64 bits
      - IPv4 beats 2 to ceil(T/8) - 1 of every held packet
+   * - issue stage
+     - about 130 bits
+     - header word, flags and code of the issued beat, outgoing port and
+       checksum
    * - assembly register
      - 73 bits
      - one IPv6 beat with `tkeep` and `tlast`
@@ -182,8 +200,8 @@ decision, and `ev_packet` the cycle after the last beat is accepted on
 Checksum adjustment
 -------------------
 
-Every addition is a 16-bit ones' complement sum, built as two adders and a
-carry select so that the end-around carry costs one mux. Subtracted words are
+Every addition of a packet term is a 16-bit ones' complement sum, built as
+two adders and a carry select so that the end-around carry costs one mux. Subtracted words are
 added inverted, and the result is inverted at the end, as
 C' = ~(~C + new words + ~old words).
 
@@ -206,9 +224,13 @@ change (0x0800 to 0x8000, or 0x0000 to 0x8100), less 20 for the upper-layer
 length T - 20, plus the next header 58. ICMP for IPv4 has no pseudo-header, so
 its source address is not taken out.
 
-The 14 configuration words are summed one a cycle, over and over, and the
-sum is ready 28 cycles after a change. The active configuration changes only
-while the core is empty, and the 128-cycle table clear follows.
+The 14 configuration words are selected one a cycle by a one-hot ring and
+added, over and over, into a 20-bit binary sum. The sum of each pass is
+folded to 16 bits in two more cycles, first adding the upper 4 bits to the
+lower 16 and then the carry of that addition. The result equals the ones'
+complement sum, and the configuration sum is ready 30 cycles after a change.
+The active configuration changes only while the core is empty, and the
+128-cycle table clear follows.
 
 An adjusted UDP checksum of 0x0000 is sent as 0xFFFF. A sum of 0x0000 arises
 only when every term is zero, so the end result can differ from an
@@ -223,7 +245,7 @@ Decisions
 - `UP_PACKETS` counts when the last beat is accepted on `wan_out`.
 - A drop is counted in the cycle after its decision, so the counter can move
   while earlier packets are still being sent.
-- The configuration sum needs 28 cycles after a change of the active
+- The configuration sum needs 30 cycles after a change of the active
   configuration.
 - Bytes of the last beat outside `tkeep` are not defined.
 
@@ -233,7 +255,9 @@ Results
 These figures come from a unit testbench with a table stand-in that answers
 three cycles after `fwd_valid`, and from a trial synthesis with the beat
 buffer as a black box, mapped by ABC to the LVT cells of the SS corner
-without placement or buffering.
+without placement. The timing is the worst register-to-register slack with
+an ideal clock and 30 ps uncertainty, once with the plain mapping, which
+leaves high-fanout nets unbuffered, and once with ABC buffering and sizing.
 
 .. list-table::
    :header-rows: 1
@@ -243,13 +267,16 @@ without placement or buffering.
      - result
    * - first LAN beat to first IPv6 beat
      - at most 12 cycles
-     - 8 cycles
+     - 9 cycles
    * - `wan_out` beats per cycle, 28-byte and 40-byte packets back to back
      - 1.0
      - 1.0, no bubble in 160 packets
-   * - cells (flops)
+   * - cells (flops), plain mapping
      - not set
-     - 9,282 (1,401)
-   * - worst register path at SS, ideal clock, 30 ps uncertainty
-     - 970 ps
-     - 936 ps, of which 312 ps is one flop driving 124 unbuffered loads
+     - 7,450 (1,566)
+   * - register slack, plain mapping
+     - at least +200 ps
+     - -903 ps, one flop (`translate_done`) driving 260 unbuffered loads
+   * - register slack, buffered mapping
+     - at least +200 ps
+     - +53 ps

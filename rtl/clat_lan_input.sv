@@ -42,11 +42,12 @@ module clat_lan_input #(
     end
   end
 
+  // The data register loads on every edge, because beat_valid qualifies
+  // every use of it. An enable here would put lan_in_tvalid in front of 65
+  // flops.
   always_ff @(posedge clk) begin
-    if (accepted) begin
-      beat_data <= lan_in_tdata;
-      beat_last <= lan_in_tlast;
-    end
+    beat_data <= lan_in_tdata;
+    beat_last <= lan_in_tlast;
   end
 
   // packet boundary

@@ -24,9 +24,8 @@ module clat_up_checksum #(
   input  logic                 fwd_result_valid,
   input  logic [9:0]           fwd_result_index,
 
-  input  logic [SLOT_BITS-1:0] head_slot,
-  input  logic [SLOT_BITS-1:0] out_slot,
-  input  logic [1:0]           out_code,
+  input  logic                 head_advance,
+  input  logic [1:0]           head_code,
   output logic [15:0]          out_port,
   output logic [15:0]          out_checksum
 );
@@ -45,39 +44,53 @@ module clat_up_checksum #(
   endfunction
 
   // configuration words
-  // The 14 prefix and address words are summed one a cycle, over and over.
-  // The active configuration only changes while the core is empty and is
-  // followed by the 128-cycle table clear, so the sum has long settled when
-  // the first packet arrives.
-  logic [3:0]   word_index;
+  // The 14 prefix and address words are summed one a cycle, over and over,
+  // into a 20-bit binary sum that is folded to 16 bits in two further
+  // cycles. The active configuration only changes while the core is empty
+  // and is followed by the 128-cycle table clear, so the sum has long
+  // settled when the first packet arrives.
+  logic [13:0]  word_select;
   logic [223:0] config_words;
+  logic [15:0]  config_word_next;
   logic [15:0]  config_word;
   logic         config_first;
   logic         config_last;
-  logic [15:0]  config_running;
+  logic [19:0]  config_running;
+  logic [19:0]  config_total;
+  logic [16:0]  config_folded;
   logic [15:0]  config_sum;
 
   assign config_words = {cfg_src_prefix, cfg_public_addr, cfg_dst_prefix};
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      word_index <= '0;
+      word_select <= 14'd1;
     end else begin
-      word_index <= word_index == 4'd13 ? 4'd0 : word_index + 4'd1;
+      word_select <= {word_select[12:0], word_select[13]};
+    end
+  end
+
+  always_comb begin
+    config_word_next = '0;
+    for (int i = 0; i < 14; i++) begin
+      config_word_next |= word_select[i] ? config_words[16 * (13 - i) +: 16] : 16'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    config_word <= config_words[16 * (13 - word_index) +: 16];
-    config_first <= word_index == 4'd0;
-    config_last <= word_index == 4'd13;
+    config_word <= config_word_next;
+    config_first <= word_select[0];
+    config_last <= word_select[13];
   end
 
+  // fold
   always_ff @(posedge clk) begin
-    config_running <= config_first ? config_word : ones_add(config_running, config_word);
+    config_running <= config_first ? {4'd0, config_word} : config_running + {4'd0, config_word};
     if (config_last) begin
-      config_sum <= ones_add(config_running, config_word);
+      config_total <= config_running + {4'd0, config_word};
     end
+    config_folded <= {1'b0, config_total[15:0]} + {13'd0, config_total[19:16]};
+    config_sum <= config_folded[15:0] + {15'd0, config_folded[16]};
   end
 
   // header terms, beat 1
@@ -181,20 +194,54 @@ module clat_up_checksum #(
     end
   end
 
-  // tcp checksum, one cycle ahead of its beat
+  // head descriptor
+  // head_select is a one-hot copy of the translator's head slot, kept here
+  // so that the slot reads below do not load the translator's own pointer.
+  logic [DESCRIPTORS-1:0] head_select;
+  logic [15:0]            head_sum;
+  logic [15:0]            head_tcp;
+  logic [15:0]            head_port;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      head_select <= DESCRIPTORS'(1);
+    end else if (head_advance) begin
+      head_select <= {head_select[DESCRIPTORS-2:0], head_select[DESCRIPTORS-1]};
+    end
+  end
+
+  always_comb begin
+    head_sum = '0;
+    head_tcp = '0;
+    head_port = '0;
+    for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+      head_sum |= head_select[slot] ? slot_sum[slot] : 16'd0;
+      head_tcp |= head_select[slot] ? slot_tcp[slot] : 16'd0;
+      head_port |= head_select[slot] ? slot_port[slot] : 16'd0;
+    end
+  end
+
+  // tcp checksum, one cycle ahead of its issue
   logic [15:0] tcp_sum;
 
   always_ff @(posedge clk) begin
-    tcp_sum <= ones_add(slot_sum[head_slot], slot_tcp[head_slot]);
+    tcp_sum <= ones_add(head_sum, head_tcp);
   end
 
   // outgoing fields
+  // Both are registered from the head descriptor in every cycle and used in
+  // the assembly cycle of a beat issued in the cycle before. The port is
+  // added to the sum five cycles after the request is issued, which is
+  // before beat 5 of the packet can be issued.
   logic [15:0] final_sum;
   logic [15:0] checksum;
 
-  assign final_sum = out_code == 2'd1 ? tcp_sum : slot_sum[out_slot];
+  assign final_sum = head_code == 2'd1 ? tcp_sum : head_sum;
   assign checksum = ~final_sum;
-  assign out_checksum = out_code == 2'd2 && checksum == 16'd0 ? 16'hFFFF : checksum;
-  assign out_port = slot_port[out_slot];
+
+  always_ff @(posedge clk) begin
+    out_checksum <= head_code == 2'd2 && checksum == 16'd0 ? 16'hFFFF : checksum;
+    out_port <= head_port;
+  end
 
 endmodule

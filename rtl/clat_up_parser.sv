@@ -52,27 +52,35 @@ module clat_up_parser #(
 );
 
   // beat position
+  // position_flag is a one-hot copy of positions 0 to 4, so the header
+  // registers are enabled without a 13-bit compare in front of them.
   logic [12:0] position;
+  logic [4:0]  position_flag;
   logic        at_position_0;
   logic        at_position_4;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       position <= '0;
+      position_flag <= 5'd1;
     end else if (beat_valid) begin
       if (beat_last) begin
         position <= '0;
-      end else if (position != '1) begin
-        position <= position + 13'd1;
+        position_flag <= 5'd1;
+      end else begin
+        if (position != '1) begin
+          position <= position + 13'd1;
+        end
+        position_flag <= {position_flag[3:0], 1'b0};
       end
     end
   end
 
-  assign at_position_0 = beat_valid && position == 13'd0;
-  assign at_position_1 = beat_valid && position == 13'd1;
-  assign at_position_2 = beat_valid && position == 13'd2;
-  assign at_position_3 = beat_valid && position == 13'd3;
-  assign at_position_4 = beat_valid && position == 13'd4;
+  assign at_position_0 = beat_valid && position_flag[0];
+  assign at_position_1 = beat_valid && position_flag[1];
+  assign at_position_2 = beat_valid && position_flag[2];
+  assign at_position_3 = beat_valid && position_flag[3];
+  assign at_position_4 = beat_valid && position_flag[4];
 
   // ipv4 header, beat 0
   logic [15:0] length_field;
@@ -158,9 +166,12 @@ module clat_up_parser #(
   logic drop_udp_zero;
   logic translate;
 
-  assign decide = beat_valid && (position == 13'd3 || (beat_last && position < 13'd3));
+  logic before_3;
+
+  assign before_3 = position_flag[0] || position_flag[1] || position_flag[2];
+  assign decide = beat_valid && (position_flag[3] || (beat_last && before_3));
   assign last_matches = last_position_small && last_position[1:0] == position[1:0];
-  assign tlast_wrong = position < 13'd2 || (beat_last ? !last_matches : last_position_small);
+  assign tlast_wrong = position_flag[0] || position_flag[1] || (beat_last ? !last_matches : last_position_small);
 
   assign malformed = !version_ok
                   || !ihl_at_least_5
@@ -198,7 +209,10 @@ module clat_up_parser #(
   end
 
   // descriptor
-  assign push = translate;
+  // The descriptor is written from the header registers in the cycle after
+  // the decision. Beat 0 of the next packet can be in the input register
+  // then, but its fields are only taken at the end of that cycle.
+  assign push = translate_done;
   assign push_tos = tos;
   assign push_payload_length = payload_length;
   assign push_last_beat = last_beat;
@@ -209,12 +223,13 @@ module clat_up_parser #(
   assign push_destination = destination_address;
 
   // nat key and lookup request
-  // fwd_key is read straight from the key register. It holds through the
-  // request cycle because the next translate decision is four beats later.
+  // The key is taken on every beat 3, whatever the decision, and fwd_key is
+  // read straight from it. It holds through the request cycle because the
+  // next beat 3 is four beats later.
   logic [49:0] key;
 
   always_ff @(posedge clk) begin
-    if (translate) begin
+    if (at_position_3) begin
       key <= {push_code,
               source_address,
               protocol_icmp ? {beat_data[7:0], beat_data[15:8]} : source_port};
@@ -286,7 +301,7 @@ module clat_up_parser #(
   logic [12:0] pad_count;
 
   assign beat_write = beat_valid
-                   && (position == 13'd2 || position == 13'd3 || (translating && !past_last));
+                   && (position_flag[2] || position_flag[3] || (translating && !past_last));
   assign pad_start = beat_valid && beat_last && translating && !past_last && !at_last_position;
   assign pad_write = pad_busy && buffer_not_full;
   assign pad_next = pad_start || (pad_busy && !(pad_write && pad_count == 13'd1));
@@ -311,7 +326,7 @@ module clat_up_parser #(
     if (core_reset) begin
       rollback <= 2'd0;
     end else if (decide && !translate) begin
-      rollback <= position[1:0] == 2'd3 ? 2'd2 : {1'b0, position[1]};
+      rollback <= position_flag[3] ? 2'd2 : {1'b0, position_flag[2]};
     end else begin
       rollback <= 2'd0;
     end

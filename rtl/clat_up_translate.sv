@@ -27,9 +27,8 @@ module clat_up_translate #(
   output logic [6:0]           read_address,
   input  logic [63:0]          read_data,
 
-  output logic [SLOT_BITS-1:0] head_slot,
-  output logic [SLOT_BITS-1:0] out_slot,
-  output logic [1:0]           out_code,
+  output logic                 head_advance,
+  output logic [1:0]           head_code,
   input  logic [15:0]          out_port,
   input  logic [15:0]          out_checksum,
 
@@ -68,20 +67,34 @@ module clat_up_translate #(
   logic        desc_echo_reply [DESCRIPTORS];
   logic [31:0] desc_destination [DESCRIPTORS];
 
+  logic [SLOT_BITS-1:0]  head_slot;
   logic [COUNT_BITS-1:0] count;
   logic                  issue;
   logic                  finish;
 
+  // write_select is a one-hot copy of push_slot for the descriptor enables
+  logic [DESCRIPTORS-1:0] write_select;
+
   always_ff @(posedge clk) begin
-    if (push) begin
-      desc_tos[push_slot] <= push_tos;
-      desc_payload_length[push_slot] <= push_payload_length;
-      desc_last_beat[push_slot] <= push_last_beat;
-      desc_last_bytes[push_slot] <= push_last_bytes;
-      desc_hop_limit[push_slot] <= push_hop_limit;
-      desc_code[push_slot] <= push_code;
-      desc_echo_reply[push_slot] <= push_echo_reply;
-      desc_destination[push_slot] <= push_destination;
+    if (core_reset) begin
+      write_select <= DESCRIPTORS'(1);
+    end else if (push) begin
+      write_select <= {write_select[DESCRIPTORS-2:0], write_select[DESCRIPTORS-1]};
+    end
+  end
+
+  for (genvar slot = 0; slot < DESCRIPTORS; slot++) begin : g_descriptor
+    always_ff @(posedge clk) begin
+      if (push && write_select[slot]) begin
+        desc_tos[slot] <= push_tos;
+        desc_payload_length[slot] <= push_payload_length;
+        desc_last_beat[slot] <= push_last_beat;
+        desc_last_bytes[slot] <= push_last_bytes;
+        desc_hop_limit[slot] <= push_hop_limit;
+        desc_code[slot] <= push_code;
+        desc_echo_reply[slot] <= push_echo_reply;
+        desc_destination[slot] <= push_destination;
+      end
     end
   end
 
@@ -141,12 +154,83 @@ module clat_up_translate #(
   assign read_address = read_pointer[6:0];
   assign busy = outstanding != '0;
 
+  assign head_advance = finish;
+
+  // head descriptor fields
+  // header_select is a one-hot copy of head_slot for the wide header fields,
+  // and header_step marks IPv6 beats 0 to 4 of the head packet. Both keep
+  // the wide selects off the binary pointers.
+  logic [DESCRIPTORS-1:0] header_select;
+  logic [4:0]             header_step;
+  logic [7:0]             head_tos;
+  logic [15:0]            head_payload_length;
+  logic [7:0]             head_hop_limit;
+  logic                   head_echo_reply;
+  logic [31:0]            head_destination;
+  logic [7:0]             next_header;
+  logic [63:0]            header;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      header_select <= DESCRIPTORS'(1);
+      header_step <= 5'd1;
+    end else if (issue) begin
+      if (at_last) begin
+        header_select <= {header_select[DESCRIPTORS-2:0], header_select[DESCRIPTORS-1]};
+        header_step <= 5'd1;
+      end else begin
+        header_step <= {header_step[3:0], 1'b0};
+      end
+    end
+  end
+
+  always_comb begin
+    head_tos = '0;
+    head_payload_length = '0;
+    head_hop_limit = '0;
+    head_code = '0;
+    head_echo_reply = 1'b0;
+    head_destination = '0;
+    for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+      head_tos |= header_select[slot] ? desc_tos[slot] : 8'd0;
+      head_payload_length |= header_select[slot] ? desc_payload_length[slot] : 16'd0;
+      head_hop_limit |= header_select[slot] ? desc_hop_limit[slot] : 8'd0;
+      head_code |= header_select[slot] ? desc_code[slot] : 2'd0;
+      head_echo_reply |= header_select[slot] && desc_echo_reply[slot];
+      head_destination |= header_select[slot] ? desc_destination[slot] : 32'd0;
+    end
+  end
+
+  always_comb begin
+    case (head_code)
+      2'd1:    next_header = 8'd6;
+      2'd2:    next_header = 8'd17;
+      default: next_header = 8'd58;
+    endcase
+  end
+
+  always_comb begin
+    header = '0;
+    header |= header_step[0] ? {4'd6, head_tos, 20'd0, head_payload_length, next_header, head_hop_limit} : 64'd0;
+    header |= header_step[1] ? cfg_src_prefix[95:32] : 64'd0;
+    header |= header_step[2] ? {cfg_src_prefix[31:0], cfg_public_addr} : 64'd0;
+    header |= header_step[3] ? cfg_dst_prefix[95:32] : 64'd0;
+    header |= header_step[4] ? {cfg_dst_prefix[31:0], head_destination} : 64'd0;
+  end
+
   // read stage
-  logic       data_valid;
-  logic [2:0] data_beat;
-  logic       data_read;
-  logic       data_last;
-  logic [7:0] data_keep;
+  // These registers load on every edge and are only used after an issue,
+  // so the issue decision drives none of their enables.
+  logic        data_valid;
+  logic        data_header;
+  logic        data_port_beat;
+  logic        data_tcp_beat;
+  logic        data_read;
+  logic        data_last;
+  logic [7:0]  data_keep;
+  logic [1:0]  data_code;
+  logic        data_echo_reply;
+  logic [63:0] data_header_word;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -157,38 +241,15 @@ module clat_up_translate #(
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      out_slot <= head_slot;
-      data_beat <= beat_index > 14'd7 ? 3'd6 : beat_index[2:0];
-      data_read <= needs_read;
-      data_last <= at_last;
-      data_keep <= at_last ? 8'hFF >> (3'd7 - desc_last_bytes[head_slot]) : 8'hFF;
-    end
-  end
-
-  // header beats
-  logic [7:0]  next_header;
-  logic [63:0] header;
-
-  assign out_code = desc_code[out_slot];
-
-  always_comb begin
-    case (out_code)
-      2'd1:    next_header = 8'd6;
-      2'd2:    next_header = 8'd17;
-      default: next_header = 8'd58;
-    endcase
-  end
-
-  always_comb begin
-    case (data_beat)
-      3'd0:    header = {4'd6, desc_tos[out_slot], 20'd0, desc_payload_length[out_slot],
-                         next_header, desc_hop_limit[out_slot]};
-      3'd1:    header = cfg_src_prefix[95:32];
-      3'd2:    header = {cfg_src_prefix[31:0], cfg_public_addr};
-      3'd3:    header = cfg_dst_prefix[95:32];
-      default: header = {cfg_dst_prefix[31:0], desc_destination[out_slot]};
-    endcase
+    data_header <= header_step != 5'd0;
+    data_port_beat <= beat_index == 14'd5;
+    data_tcp_beat <= beat_index == 14'd7 && head_code == 2'd1;
+    data_read <= needs_read;
+    data_last <= at_last;
+    data_keep <= at_last ? 8'hFF >> (3'd7 - desc_last_bytes[head_slot]) : 8'hFF;
+    data_code <= head_code;
+    data_echo_reply <= head_echo_reply;
+    data_header_word <= to_wire(header);
   end
 
   // realign
@@ -204,23 +265,24 @@ module clat_up_translate #(
   // port, ICMP type and checksum fields
   always_comb begin
     payload = {read_data[31:0], held_upper};
-    if (data_beat == 3'd5) begin
-      if (out_code == 2'd0) begin
-        payload[7:0] = desc_echo_reply[out_slot] ? 8'd129 : 8'd128;
+    if (data_port_beat) begin
+      if (data_code == 2'd0) begin
+        payload[7:0] = data_echo_reply ? 8'd129 : 8'd128;
         payload[31:16] = {out_checksum[7:0], out_checksum[15:8]};
         payload[47:32] = {out_port[7:0], out_port[15:8]};
       end else begin
         payload[15:0] = {out_port[7:0], out_port[15:8]};
-        if (out_code == 2'd2) begin
+        if (data_code == 2'd2) begin
           payload[63:48] = {out_checksum[7:0], out_checksum[15:8]};
         end
       end
-    end else if (data_beat == 3'd7 && out_code == 2'd1) begin
+    end else if (data_tcp_beat) begin
       payload[15:0] = {out_checksum[7:0], out_checksum[15:8]};
     end
   end
 
   // assembled beat
+  // The beat registers load on every edge, because beat_valid qualifies them.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       beat_valid <= 1'b0;
@@ -230,11 +292,9 @@ module clat_up_translate #(
   end
 
   always_ff @(posedge clk) begin
-    if (data_valid) begin
-      beat_data <= data_beat < 3'd5 ? to_wire(header) : payload;
-      beat_keep <= data_keep;
-      beat_last <= data_last;
-    end
+    beat_data <= data_header ? data_header_word : payload;
+    beat_keep <= data_keep;
+    beat_last <= data_last;
   end
 
 endmodule

@@ -200,9 +200,8 @@ module clat_upstream (
   );
 
   // checksum adjustment and public port
-  logic [SLOT_BITS-1:0] head_slot;
-  logic [SLOT_BITS-1:0] out_slot;
-  logic [1:0]           out_code;
+  logic                 head_advance;
+  logic [1:0]           head_code;
   logic [15:0]          out_port;
   logic [15:0]          out_checksum;
 
@@ -228,9 +227,8 @@ module clat_upstream (
     .protocol_icmp     (protocol_icmp),
     .fwd_result_valid  (fwd_result_valid),
     .fwd_result_index  (fwd_result_index),
-    .head_slot         (head_slot),
-    .out_slot          (out_slot),
-    .out_code          (out_code),
+    .head_advance      (head_advance),
+    .head_code         (head_code),
     .out_port          (out_port),
     .out_checksum      (out_checksum)
   );
@@ -268,9 +266,8 @@ module clat_upstream (
     .read_enable         (read_enable),
     .read_address        (read_address),
     .read_data           (read_data),
-    .head_slot           (head_slot),
-    .out_slot            (out_slot),
-    .out_code            (out_code),
+    .head_advance        (head_advance),
+    .head_code           (head_code),
     .out_port            (out_port),
     .out_checksum        (out_checksum),
     .release_done        (release_done),

@@ -60,8 +60,11 @@ module clat_wan_output #(
   end
 
   // skid entries
+  // Every incoming beat is written at skid_write, which is always free, and
+  // the pointer only moves when the beat stays there. This keeps tready and
+  // the output state out of the entry enables.
   always_ff @(posedge clk) begin
-    if (to_skid) begin
+    if (beat_valid) begin
       skid[skid_write] <= {beat_data, beat_keep, beat_last};
     end
   end
@@ -79,6 +82,13 @@ module clat_wan_output #(
         skid_write <= next_entry(skid_write);
       end
       skid_count <= skid_count + (SKID_BITS + 1)'(to_skid) - (SKID_BITS + 1)'(from_skid);
+    end
+  end
+
+  // skid entry free for every incoming beat
+  always @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!(beat_valid && skid_count == (SKID_BITS + 1)'(SKID_DEPTH)));
     end
   end
 
