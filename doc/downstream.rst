@@ -70,8 +70,9 @@ contention, with the table answering four cycles after the request.
      - beat 7 gives the TCP checksum, and the descriptor is marked for
        pushing
    * - 10
-     - the rebuild takes the descriptor and forms the partial header sum and
-       the partial transport sum
+     - the rebuild takes the descriptor into its empty prepare stage and
+       forms the partial header sum and the partial transport sum in
+       carry-save form
    * - 11
      - the entry arrives; it is checked for valid and protocol, beat 0 is
        loaded into the output register, and the private address and port
@@ -97,6 +98,22 @@ configuration in three register stages. The ICMP terms for next header 58
 and the echo type change are folded into one constant (0x87C5 for a
 request, 0x7EC5 for a reply). Wide sums use a carry-save chain and one
 carry-propagate adder, and each fold is done in the cycle after its sum.
+
+The partial sums are formed for the descriptor queue and for the read-out
+side by side, and the request order selects one of them. They are stored as
+a sum word and a carry word, so the only carry-propagate add of each sum is
+made in cycle 11, together with the entry's terms. The prepare stage takes a
+packet only while it is empty, which keeps the entry checks off its load
+enables. This costs no cycle, because a packet that starts holds the active
+stage for at least one more cycle.
+
+Two write enables are made early for the same reason. The result queue
+writes the returned entry into its free slot in every cycle and only moves
+its pointer on a push, which is safe because the lookup credits keep a
+result from arriving while the queue is full. Each reassembly block lookup
+writes the owner, slot and a cleared mask into the lowest free block, and
+the block becomes valid only when it is allocated. Neither write can be seen
+at the unit's ports.
 
 Flow control
 ------------

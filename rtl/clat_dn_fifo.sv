@@ -1,6 +1,7 @@
 module clat_dn_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit FREE_WRITE = 1'b0
 ) (
   input  logic                       clk,
   input  logic                       core_reset,
@@ -39,8 +40,10 @@ module clat_dn_fifo #(
     end
   end
 
+  // with FREE_WRITE the free slot takes the data in every cycle and push only moves the pointer,
+  // which keeps a late push off the storage enables. such a queue must never be pushed when full.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (FREE_WRITE ? (count != CountWidth'(DEPTH)) : push) begin
       storage[write_pointer] <= push_data;
     end
   end
@@ -48,7 +51,7 @@ module clat_dn_fifo #(
   // push only with room, pop only with data
   always_ff @(posedge clk) begin
     if (!core_reset) begin
-      assert (!(push && count == CountWidth'(DEPTH) && !pop));
+      assert (!(push && count == CountWidth'(DEPTH) && (FREE_WRITE || !pop)));
       assert (!(pop && !head_valid));
     end
   end

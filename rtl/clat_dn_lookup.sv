@@ -101,9 +101,11 @@ module clat_dn_lookup #(
   assign entry = result_stored ? result_head : rev_result_entry;
   assign result_push = rev_result_valid && (result_stored || !entry_pop);
 
+  // credits keep a result from arriving while the queue is full
   clat_dn_fifo #(
-    .WIDTH (51),
-    .DEPTH (RESULT_DEPTH)
+    .WIDTH      (51),
+    .DEPTH      (RESULT_DEPTH),
+    .FREE_WRITE (1'b1)
   ) u_results (
     .clk        (clk),
     .core_reset (core_reset),

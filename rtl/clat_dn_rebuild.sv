@@ -67,12 +67,20 @@ module clat_dn_rebuild (
     return partial[15:0] + {15'd0, partial[16]};
   endfunction
 
+  function automatic logic [7:0] protocol(input logic [1:0] code);
+    case (code)
+      CodeTcp: return 8'd6;
+      CodeUdp: return 8'd17;
+      default: return 8'd1;
+    endcase
+  endfunction
+
   function automatic logic [31:0] wire_order(input logic [31:0] value);
     return {value[7:0], value[15:8], value[23:16], value[31:24]};
   endfunction
 
-  // carry-save sum of up to eight terms, one carry-propagate add
-  function automatic logic [20:0] total(input logic [20:0] terms [8]);
+  // carry-save sum of up to eight terms, as a sum and a carry word
+  function automatic logic [41:0] compress(input logic [20:0] terms [8]);
     logic [20:0] sum_bits;
     logic [20:0] carry_bits;
     logic [20:0] term;
@@ -85,7 +93,13 @@ module clat_dn_rebuild (
       sum_bits = sum_bits ^ carry_bits ^ term;
       carry_bits = next_carry;
     end
-    return sum_bits + carry_bits;
+    return {carry_bits, sum_bits};
+  endfunction
+
+  function automatic logic [20:0] total(input logic [20:0] terms [8]);
+    logic [41:0] pair;
+    pair = compress(terms);
+    return pair[41:21] + pair[20:0];
   endfunction
 
   // next packet, prepared while the previous one is sent
@@ -96,12 +110,12 @@ module clat_dn_rebuild (
   logic [7:0]  take_hop;
   logic [31:0] take_source;
   logic [15:0] take_length;
-  logic [15:0] take_port;
-  logic [15:0] take_checksum;
   logic        take_reply;
   logic [7:0]  take_protocol;
-  logic [20:0] header_terms [8];
-  logic [20:0] transport_terms [8];
+  logic [41:0] desc_header_sum;
+  logic [41:0] readout_header_sum;
+  logic [41:0] desc_transport_sum;
+  logic [41:0] readout_transport_sum;
   logic [20:0] header_entry_terms [8];
   logic [20:0] transport_entry_terms [8];
 
@@ -118,8 +132,8 @@ module clat_dn_rebuild (
   logic [13:0] prepared_last_beat;
   logic [13:0] prepared_words;
   logic [7:0]  prepared_keep;
-  logic [20:0] prepared_header_sum;
-  logic [20:0] prepared_transport_sum;
+  logic [41:0] prepared_header_sum;
+  logic [41:0] prepared_transport_sum;
 
   // packet being sent
   logic        move;
@@ -162,7 +176,9 @@ module clat_dn_rebuild (
   logic [63:0] first_beat;
 
   // prepare
-  assign take = (!prepared || move) && order_valid
+  // take only into an empty stage to keep the entry check off the load enables. no cycle is lost,
+  // because a packet that starts holds the active stage for at least one more cycle
+  assign take = !prepared && order_valid
                 && (order_reassembled ? readout_valid : (desc_valid && !desc_fragment));
   assign order_pop = take;
   assign desc_pop = take && !order_reassembled;
@@ -174,51 +190,64 @@ module clat_dn_rebuild (
   assign take_hop = order_reassembled ? readout_hop : desc_hop;
   assign take_source = order_reassembled ? readout_source : desc_source;
   assign take_length = order_reassembled ? readout_length : desc_length;
-  assign take_port = order_reassembled ? readout_port : desc_port;
-  assign take_checksum = order_reassembled ? readout_checksum : desc_checksum;
   assign take_reply = order_reassembled ? readout_reply : desc_reply;
 
-  always_comb begin
-    case (take_code)
-      CodeTcp: take_protocol = 8'd6;
-      CodeUdp: take_protocol = 8'd17;
-      default: take_protocol = 8'd1;
-    endcase
-  end
+  assign take_protocol = protocol(take_code);
 
-  // IPv4 header words known before the entry
-  assign header_terms[0] = 21'h8514;
-  assign header_terms[1] = {13'd0, take_tc};
-  assign header_terms[2] = {5'd0, take_length};
-  assign header_terms[3] = {5'd0, take_hop, take_protocol};
-  assign header_terms[4] = {5'd0, take_source[31:16]};
-  assign header_terms[5] = {5'd0, take_source[15:0]};
-  assign header_terms[6] = 21'd0;
-  assign header_terms[7] = 21'd0;
+  // IPv4 header words known before the entry, summed for each source before the select
+  function automatic logic [41:0] header_base(input logic [1:0] code, input logic [7:0] tc, input logic [15:0] length,
+                                              input logic [7:0] hop, input logic [31:0] source);
+    logic [20:0] terms [8];
+    terms[0] = 21'h8514;
+    terms[1] = {13'd0, tc};
+    terms[2] = {5'd0, length};
+    terms[3] = {5'd0, hop, protocol(code)};
+    terms[4] = {5'd0, source[31:16]};
+    terms[5] = {5'd0, source[15:0]};
+    terms[6] = 21'd0;
+    terms[7] = 21'd0;
+    return compress(terms);
+  endfunction
 
   // transport checksum less the old port and the prefixes, and for ICMP the rest of the pseudo-header.
   // The last ICMP term joins next header 58 with the change of echo type.
-  assign transport_terms[0] = {5'd0, ~take_checksum};
-  assign transport_terms[1] = {5'd0, address_constant};
-  assign transport_terms[2] = {5'd0, ~take_port};
-  assign transport_terms[3] = (take_code == CodeIcmp) ? {5'd0, ~take_source[31:16]} : 21'd0;
-  assign transport_terms[4] = (take_code == CodeIcmp) ? {5'd0, ~take_source[15:0]} : 21'd0;
-  assign transport_terms[5] = (take_code == CodeIcmp) ? {5'd0, ~take_length} : 21'd0;
-  assign transport_terms[6] = (take_code == CodeIcmp) ? (take_reply ? 21'h7EC5 : 21'h87C5) : 21'd0;
-  assign transport_terms[7] = 21'd0;
+  function automatic logic [41:0] transport_base(input logic [1:0] code, input logic [15:0] checksum,
+                                                 input logic [15:0] port, input logic [31:0] source,
+                                                 input logic [15:0] length, input logic reply,
+                                                 input logic [15:0] constant);
+    logic [20:0] terms [8];
+    terms[0] = {5'd0, ~checksum};
+    terms[1] = {5'd0, constant};
+    terms[2] = {5'd0, ~port};
+    terms[3] = (code == CodeIcmp) ? {5'd0, ~source[31:16]} : 21'd0;
+    terms[4] = (code == CodeIcmp) ? {5'd0, ~source[15:0]} : 21'd0;
+    terms[5] = (code == CodeIcmp) ? {5'd0, ~length} : 21'd0;
+    terms[6] = (code == CodeIcmp) ? (reply ? 21'h7EC5 : 21'h87C5) : 21'd0;
+    terms[7] = 21'd0;
+    return compress(terms);
+  endfunction
+
+  assign desc_header_sum = header_base(desc_code, desc_tc, desc_length, desc_hop, desc_source);
+  assign readout_header_sum = header_base(readout_code, readout_tc, readout_length, readout_hop, readout_source);
+  assign desc_transport_sum = transport_base(desc_code, desc_checksum, desc_port, desc_source, desc_length,
+                                             desc_reply, address_constant);
+  assign readout_transport_sum = transport_base(readout_code, readout_checksum, readout_port, readout_source,
+                                                readout_length, readout_reply, address_constant);
 
   // the entry adds the private address and port
-  assign header_entry_terms[0] = prepared_header_sum;
-  assign header_entry_terms[1] = {5'd0, entry[31:16]};
-  assign header_entry_terms[2] = {5'd0, entry[15:0]};
-  assign transport_entry_terms[0] = prepared_transport_sum;
-  assign transport_entry_terms[1] = {5'd0, entry[47:32]};
-  assign transport_entry_terms[2] = (prepared_code == CodeIcmp) ? 21'd0 : {5'd0, entry[31:16]};
-  assign transport_entry_terms[3] = (prepared_code == CodeIcmp) ? 21'd0 : {5'd0, entry[15:0]};
-  for (genvar i = 3; i < 8; i++) begin : g_header_unused
+  assign header_entry_terms[0] = prepared_header_sum[20:0];
+  assign header_entry_terms[1] = prepared_header_sum[41:21];
+  assign header_entry_terms[2] = {5'd0, entry[31:16]};
+  assign header_entry_terms[3] = {5'd0, entry[15:0]};
+  assign transport_entry_terms[0] = prepared_transport_sum[20:0];
+  assign transport_entry_terms[1] = prepared_transport_sum[41:21];
+  assign transport_entry_terms[2] = {5'd0, entry[47:32]};
+  assign transport_entry_terms[3] = (prepared_code == CodeIcmp) ? 21'd0 : {5'd0, entry[31:16]};
+  assign transport_entry_terms[4] = (prepared_code == CodeIcmp) ? 21'd0 : {5'd0, entry[15:0]};
+  for (genvar i = 4; i < 8; i++) begin : g_header_unused
     assign header_entry_terms[i] = 21'd0;
   end
-  for (genvar i = 4; i < 8; i++) begin : g_transport_unused
+  for (genvar i = 5; i < 8; i++) begin : g_transport_unused
     assign transport_entry_terms[i] = 21'd0;
   end
 
@@ -246,8 +275,8 @@ module clat_dn_rebuild (
       prepared_last_beat <= 14'(({1'b0, take_length} + 17'd19) >> 3);
       prepared_words <= 14'(({1'b0, take_length} + 17'd7) >> 3);
       prepared_keep <= (take_length[2:0] == 3'd4) ? 8'hFF : 8'((9'd1 << {take_length[2:0] + 3'd4}) - 9'd1);
-      prepared_header_sum <= total(header_terms);
-      prepared_transport_sum <= total(transport_terms);
+      prepared_header_sum <= order_reassembled ? readout_header_sum : desc_header_sum;
+      prepared_transport_sum <= order_reassembled ? readout_transport_sum : desc_transport_sum;
     end
   end
 

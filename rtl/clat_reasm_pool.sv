@@ -95,9 +95,11 @@ module clat_reasm_pool #(
     end
   end
 
+  // every lookup writes the lowest free block, which stays invalid unless it is allocated.
+  // this keeps the wide block match off the enables of the 1,472 owner, slot and mask flops.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 64; i++) begin
-      if (allocate && first_free[i]) begin
+      if (lookup_valid && first_free[i]) begin
         owner[i] <= lookup_context;
         slot[i] <= lookup_slot;
         mask[i] <= 16'd0;
