@@ -253,7 +253,7 @@ module clat_control (
       irq_ready_toggle <= 1'b0;
       irq_bist_toggle <= 1'b0;
     end else begin
-      status_running <= state_next == RUNNING;
+      status_running <= state_next == RUNNING || state_next == DRAINING;
       status_clearing <= state_next == CLEARING || state_next == BIST_CLEAR;
       status_draining <= state_next == DRAINING;
       status_bist_busy <= in_bist_next || bist_pending || (bist_request && !status_bist_busy);
