@@ -144,6 +144,11 @@ class Result:
     reassembled: list = field(default_factory=list)
     counts: list = field(default_factory=list)
     index: int = None
+    # a packet sent with content that the interface leaves open, at most
+    # this many beats long
+    loose_beats: int = 0
+    # the interface allows the packet to be sent or dropped
+    either: bool = False
 
 
 @dataclass
@@ -274,14 +279,20 @@ class Clat:
 
     def upstream(self, data, beats):
         result = Result()
-        data = bytes(data) + bytes(max(0, 48 - len(data)))
+        received = bytes(data[:8 * beats])
+        total = be16(received + bytes(4), 2)
+        data = received + bytes(max(0, 48 - len(received), total - len(received)))
         version = data[0] >> 4
         ihl = data[0] & 0xF
-        total = be16(data, 2)
         protocol = data[9]
 
+        # tlast is checked on beats 0 to 3 only, and a later tlast is
+        # overruled by T (beats discarded or zero bytes supplied)
+        expected = ceil_div(total, 8)
+        tlast_error = beats != expected and beats <= 4
+        result.either = beats > 4 and expected <= 4
         minimum = {6: 40, 17: 28, 1: 28}.get(protocol, 20)
-        if version != 4 or ihl < 5 or total < 20 or beats != ceil_div(total, 8) or total < minimum:
+        if version != 4 or ihl < 5 or total < 20 or tlast_error or total < minimum:
             self.count(result, "UP_DROP_MALFORMED")
             return result
         if ihl != 5:
@@ -346,17 +357,23 @@ class Clat:
 
     def downstream(self, data, beats):
         result = Result()
-        data = bytes(data) + bytes(max(0, 64 - len(data)))
+        received = bytes(data[:8 * beats])
+        payload = be16(received + bytes(6), 4)
+        data = received + bytes(max(0, 64 - len(received), 40 + payload - len(received)))
         if not self.dry:
             self.age_pending(beats)
         cfg = self.active
         version = data[0] >> 4
-        payload = be16(data, 4)
         next_header = data[6]
         fragment = next_header == 44
 
+        # a tlast that disagrees with P is seen in time to drop the packet
+        # only within the first 8 beats
+        expected = ceil_div(40 + payload, 8)
+        early = beats != expected and min(beats, expected) <= 8
+        late = beats != expected and not early
         header_length = {6: 20, 17: 8, 58: 8, 44: 16}.get(next_header, 0)
-        malformed = version != 6 or beats != ceil_div(40 + payload, 8) or payload < header_length
+        malformed = version != 6 or early or payload < header_length
         if fragment and not malformed and data[43] & 1:
             if (payload - 8) % 8 or payload - 8 < 8:
                 malformed = True
@@ -371,9 +388,36 @@ class Clat:
             self.count(result, "DN_DROP_PROTOCOL")
             return result
 
+        if fragment and late:
+            if not self.dry:
+                context = self.find_context(bytes(data[20:24]), int.from_bytes(data[44:48], "big"),
+                                            V6_CODE[data[40]])
+                if context is not None:
+                    self.discard(context)
+            self.count(result, "DN_DROP_MALFORMED")
+            return result
+
         if fragment:
             if not self.dry:
                 self.reassemble(result, data, payload)
+            return result
+
+        if late:
+            scratch = Result()
+            dry, self.dry = self.dry, True
+            try:
+                output = self.translate_down(scratch, data[8:24], data[24:40], data[0], data[1],
+                                             data[7], next_header, bytes(data[40:40 + payload]))
+            finally:
+                self.dry = dry
+            if output is None:
+                raise NonDeterministic("a late length error meets a later drop rule")
+            result.index = scratch.index
+            self.count(result, "DN_DROP_MALFORMED")
+            if beats < expected:
+                result.loose_beats = beats
+            else:
+                result.output = output
             return result
 
         result.output = self.translate_down(result, data[8:24], data[24:40], data[0], data[1],

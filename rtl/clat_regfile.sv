@@ -358,7 +358,7 @@ module clat_regfile (
       ADDR_ID:            read_value = BLOCK_ID;
       ADDR_CONTROL:       read_value = {31'd0, reg_enable};
       ADDR_STATUS:        read_value = {25'd0, core_reset, {status_bist_fail, status_bist_done, status_bist_busy, status_draining, status_clearing, status_running} & {6{~core_reset}}};
-      ADDR_BIST_RESULT:   read_value = {15'd0, bist_result_done, 6'd0, bist_result_fail};
+      ADDR_BIST_RESULT:   read_value = {15'd0, bist_result_done && status_bist_done, 6'd0, status_bist_done ? bist_result_fail : 10'd0};
       ADDR_IRQ_STATUS:    read_value = {29'd0, irq_status};
       ADDR_IRQ_ENABLE:    read_value = {29'd0, irq_enable};
       ADDR_HASH_SEED:     read_value = reg_hash_seed;

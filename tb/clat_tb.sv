@@ -49,6 +49,7 @@ module clat_tb;
   localparam logic [7:0] OP_PINS = 8'h16;
   localparam logic [7:0] OP_END = 8'h17;
   localparam logic [7:0] OP_TEST_MODE = 8'h18;
+  localparam logic [7:0] OP_WAIT_PIN = 8'h19;
 
   // allowed responses
   localparam int ALLOW_OKAY = 1;
@@ -63,6 +64,7 @@ module clat_tb;
   typedef struct packed {
     logic [15:0] id;
     logic        optional;
+    logic        loose;
     logic [31:0] in_cycle;
     logic [21:0] deliver;
     logic [21:0] skip;
@@ -300,6 +302,7 @@ module clat_tb;
     if (stream != 0) begin
       item.id = outcome[31:16];
       item.optional = outcome[10];
+      item.loose = outcome[11];
       item.in_cycle = 32'(cycle);
       item.deliver = outcome[97:76];
       item.skip = outcome[75:54];
@@ -309,8 +312,14 @@ module clat_tb;
     end
   endfunction
 
-  function automatic bit same_packet(int k, int id);
+  // a loose item stands for a packet whose content is left open, and its id
+  // holds the largest beat count allowed
+  function automatic bit same_packet(int k, pending_t item);
     logic [127:0] word;
+    int           id;
+    id = int'(item.id);
+    if (item.loose)
+      return sink_count[k] >= 1 && sink_count[k] <= id;
     if (id >= expected_count || expected_beats[id] != sink_count[k])
       return 1'b0;
     for (int b = 0; b < expected_beats[id]; b++) begin
@@ -357,7 +366,7 @@ module clat_tb;
     for (int q = first_queue; q <= last_queue && !found; q++) begin
       for (int i = 0; i < queue_size(q); i++) begin
         item = queue_head(q, i);
-        if (same_packet(k, int'(item.id))) begin
+        if (same_packet(k, item)) begin
           for (int j = 0; j < i; j++)
             add_counts(queue_head(q, j).skip);
           add_counts(item.deliver);
@@ -387,7 +396,7 @@ module clat_tb;
           if (queue_size(q) > 0) begin
             error($sformatf("mismatch on %s: packet %0d differs from expected packet %0d",
                             stream_name(k, q), sink_packets[k], queue_head(q, 0).id));
-            show_difference(k, int'(queue_head(q, 0).id));
+            show_difference(k, queue_head(q, 0).loose ? -1 : int'(queue_head(q, 0).id));
           end
 
         // the packet is taken as the expected head, so one bad packet does
@@ -445,7 +454,9 @@ module clat_tb;
       flush_core();
     end
     core_gated = core_low >= 4;
-    if (core_gated && (lan_in_tready || wan_in_tready || lan_out_tvalid || wan_out_tvalid))
+
+    // in test mode the pin is the internal reset, with no synchronizer delay
+    if ((test_mode ? !rst_n : core_gated) && (lan_in_tready || wan_in_tready || lan_out_tvalid || wan_out_tvalid))
       error($sformatf("stream handshake signal high during core reset (tready lan %0b wan %0b, tvalid lan %0b wan %0b)",
                       lan_in_tready, wan_in_tready, lan_out_tvalid, wan_out_tvalid));
 
@@ -564,7 +575,7 @@ module clat_tb;
         ctl_low = 0;
     end
     ctl_gated = ctl_low >= 4;
-    if (ctl_gated && (ctl_awready || ctl_wready || ctl_bvalid || ctl_arready || ctl_rvalid))
+    if ((test_mode ? !ctl_rst_n : ctl_gated) && (ctl_awready || ctl_wready || ctl_bvalid || ctl_arready || ctl_rvalid))
       error($sformatf("AXI4-Lite handshake signal high during control reset (awready %0b wready %0b bvalid %0b arready %0b rvalid %0b)",
                       ctl_awready, ctl_wready, ctl_bvalid, ctl_arready, ctl_rvalid));
   end
@@ -1006,6 +1017,15 @@ module clat_tb;
             error("an AXI4-Lite ready or valid output is not low while the control reset pin is low in test mode");
         end
         OP_TEST_MODE: test_mode = a[0];
+        OP_WAIT_PIN: begin
+          waited = 0;
+          while (bist_done !== a[0]) begin
+            @(posedge clk);
+            waited++;
+            if (waited > longint'(b))
+              fail($sformatf("timeout waiting for bist_done to be %b", a[0]));
+          end
+        end
         OP_END: return;
         default: fail($sformatf("unknown script operation %02h", opcode));
       endcase
@@ -1089,6 +1109,10 @@ module clat_tb;
                       "DN_DROP_PORT", "DN_DROP_ENTRY", "DN_FRAGMENTS", "DN_REASM_DONE",
                       "DN_REASM_DUPLICATE", "DN_REASM_OVERLAP", "DN_REASM_NO_CONTEXT",
                       "DN_REASM_NO_BLOCK", "DN_REASM_OVERSIZE", "DN_REASM_TIMEOUT"};
+
+    // the dut assertions assume a reset has acted, which a random start
+    // state does not give before the synchronizers assert
+    $assertoff;
 
     // pins
     rst_n = 1'b0;
@@ -1194,6 +1218,7 @@ module clat_tb;
     #(period_ns / 2.0);
     rst_n = 1'b1;
     ctl_rst_n = 1'b1;
+    $asserton;
 
     current_step = test_name;
     run_script();

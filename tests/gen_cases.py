@@ -59,6 +59,7 @@ OP_AXI_SYNC = 0x15
 OP_PINS = 0x16
 OP_END = 0x17
 OP_TEST_MODE = 0x18
+OP_WAIT_PIN = 0x19
 
 # responses, as bits of an allowed set
 OKAY = 1
@@ -354,16 +355,19 @@ class Run:
     def outcome(self, kind, result, upstream, optional=False, skip=(), deliver=()):
         stream = NONE
         identity = 0
+        loose = 0
         if upstream and result.output is not None:
             stream, identity = WAN_OUT, self.expect(result.output)
         elif not upstream and result.output is not None:
             stream, identity = LAN_DIRECT, self.expect(result.output)
+        elif not upstream and result.loose_beats:
+            stream, identity, loose = LAN_DIRECT, result.loose_beats, 1
         elif not upstream and result.reassembled:
             stream, identity = LAN_REASM, self.expect(result.reassembled[0])
         accept = mask_of(result.counts)
         if optional:
             accept &= ~mask_of(deliver)
-        value = stream | (int(optional) << 2) | (identity << 8) | (accept << 24)
+        value = stream | (int(optional) << 2) | (loose << 3) | (identity << 8) | (accept << 24)
         value |= mask_of(skip) << 46
         value |= mask_of(deliver) << 68
         return (kind, value)
@@ -371,7 +375,12 @@ class Run:
     def up(self, packet, beats=None, gap=0, model=None, alternative=None):
         data, beats = wire(packet, self.rng, beats)
         result = (model or self.model).upstream(data, beats)
-        records = [self.outcome(LAN_OUTCOME, result, True)]
+        if result.either:
+            # only a hit keeps the table the same whichever way it goes
+            assert "UP_INSERTS" not in result.counts, result.counts
+            records = [self.outcome(LAN_OUTCOME, result, True, True, ("UP_DROP_MALFORMED",), ("UP_PACKETS",))]
+        else:
+            records = [self.outcome(LAN_OUTCOME, result, True)]
         if alternative is not None:
             records.append(self.outcome(LAN_OUTCOME_ALT, alternative.upstream(data, beats), True))
         self.lan.append((records, data, gap))
@@ -468,19 +477,22 @@ class Run:
         if port is None:
             port = self.model.public_port(index)
         header_length = {6: 20, 17: 8, 1: 8}[protocol]
+        traffic_class = self.rng.randrange(256)
+        hop_limit = self.rng.randrange(1, 256)
         for _ in range(100):
             body = payload if payload is not None else toggled(self.rng, length - header_length)
             upper = wan_upper(self.rng, protocol, port, source6, dest6, length, icmp_type, body, checksum)
-            whole = wan_header(PROTO_V6[protocol], len(upper), source6, dest6, 0x20, 64) + upper
+            whole = wan_header(PROTO_V6[protocol], len(upper), source6, dest6, traffic_class, hop_limit) + upper
             data, beats = wire(whole, random.Random(0))
             if not ambiguous(self.model.probe_downstream(data, beats), False):
                 break
-        return upper, PROTO_V6[protocol], source6, dest6
+        return upper, PROTO_V6[protocol], source6, dest6, traffic_class, hop_limit
 
     def send_fragments(self, datagram, ident, pieces, **options):
-        upper, next_header, source6, dest6 = datagram
+        upper, next_header, source6, dest6, traffic_class, hop_limit = datagram
         results = []
-        for packet in fragment_packets(upper, next_header, source6, dest6, ident, pieces, 0x20, 64):
+        for packet in fragment_packets(upper, next_header, source6, dest6, ident, pieces, traffic_class,
+                                       hop_limit):
             results.append(self.down(packet, **options))
         return results
 
@@ -561,6 +573,16 @@ class Run:
 
     def reset_op(self, opcode, delay, low, phase, background=False):
         self.op(opcode, delay, low, phase, int(background))
+
+    def bist_pins_first(self):
+        # the pins rise when the march test ends, and the registers only
+        # once the table clear after it has ended
+        self.op(OP_WAIT_PIN, 0, 20000)
+        self.op(OP_WAIT_PIN, 1, 30000)
+        self.op(OP_PINS, 1, 0, 0, 3)
+        self.read(STATUS, 0, BIST_DONE | BIST_FAIL)
+        self.read(IRQ_STATUS, 0, 2)
+        self.read(BIST_RESULT, 0, 0x10000)
 
 
 def base_config(rng, port_base=None):
@@ -696,9 +718,8 @@ def latency_run(seed=11):
         (changed(template, 0, 0x55), None, "UP_DROP_MALFORMED"),
         (changed(template, 0, 0x44), None, "UP_DROP_MALFORMED"),
         (changed(short_udp, 3, 16), None, "UP_DROP_MALFORMED"),
-        (template, 5, "UP_DROP_MALFORMED"),
-        (template, 9, "UP_DROP_MALFORMED"),
-        (short_udp, 5, "UP_DROP_MALFORMED"),
+        (template, 4, "UP_DROP_MALFORMED"),
+        (template, 2, "UP_DROP_MALFORMED"),
         (short_udp, 3, "UP_DROP_MALFORMED"),
         (changed(short_udp, 3, 27), None, "UP_DROP_MALFORMED"),
         (changed(changed(template[:39], 9, 6), 3, 39), None, "UP_DROP_MALFORMED"),
@@ -720,6 +741,26 @@ def latency_run(seed=11):
         assert result.counts == [counter], (counter, result.counts)
     kept = changed(template, 6, 0x40)
     assert one_raw(0, kept).counts == ["UP_PACKETS"]
+
+    # tlast after beat 3 is overruled by T, with extra beats discarded or
+    # missing beats sent as zero bytes
+    run.case("up_late_tlast")
+    long_udp = lan_packet(rng, 17, known[1], known[2], run.destination(), 300)
+    tcp_flow = next(flow for flow in flows if flow[0] == 6)
+    short_tcp = lan_packet(rng, 6, tcp_flow[1], tcp_flow[2], run.destination(), 40)
+    for packet, beats in ((template, 5), (template, 7), (template, 9), (template, 12), (long_udp, 5),
+                          (long_udp, 20), (long_udp, 40), (short_tcp, 6), (short_tcp, 9)):
+        data, count = wire(packet, random.Random(0), beats)
+        assert not ambiguous(run.model.probe_upstream(data, count), True)
+        result = one_raw(0, packet, beats)
+        assert result.counts == ["UP_PACKETS"], (beats, result.counts)
+    assert one_raw(0, short_tcp, 4).counts == ["UP_DROP_MALFORMED"]
+
+    # the interface does not say whether a missing tlast on beat 3 of a
+    # 4-beat packet drops it, so either outcome is taken
+    result = run.up(short_udp, beats=5)
+    assert result.either, result
+    run.settle(idle=40)
 
     run.case("down_drops")
     udp_index = next(i for i in established if run.model.entry(i).code == 2)
@@ -765,6 +806,24 @@ def latency_run(seed=11):
     for packet, beats, counter in drops:
         result = one_raw(1, packet, beats)
         assert result.counts == [counter], (counter, result.counts)
+
+    # past beat 7 a length error can no longer stop the packet, so it is
+    # sent and counted as malformed, and a short one is not compared
+    run.case("down_length")
+    icmp_index = next(i for i in established if run.model.entry(i).code == 0)
+    long_udp = run.entry_packet(udp_index, length=200)
+    long_tcp = run.entry_packet(tcp_index, length=120)
+    long_icmp = run.entry_packet(icmp_index, length=64)
+    cases = ((long_udp, 31, True), (long_udp, 40, True), (long_udp, 12, False), (long_udp, 9, False),
+             (long_tcp, 21, True), (long_tcp, 10, False), (long_icmp, 14, True), (long_icmp, 11, False))
+    for packet, beats, later in cases:
+        result = one_raw(1, packet, beats)
+        assert result.counts == ["DN_DROP_MALFORMED"], result.counts
+        assert (result.output is not None) == later and (result.loose_beats != 0) != later
+    for packet, beats in ((long_udp, 8), (long_udp, 5), (long_tcp, 7), (good, 9), (good, 20)):
+        result = one_raw(1, packet, beats)
+        assert result.counts == ["DN_DROP_MALFORMED"] and result.output is None, result
+    one_down(udp_index)
 
     run.case("mixed")
     for _ in range(40):
@@ -1002,7 +1061,7 @@ def reassembly_run(seed=13):
     rng = run.rng
     config = base_config(rng)
     run.start(config)
-    idents = iter(range(0x0100, 0x10000, 7))
+    idents = iter(rng.sample(range(1 << 32), 4096))
 
     def flows():
         chosen = run.distinct_flows(8, protocols=(17,)) + run.distinct_flows(4, protocols=(6,)) \
@@ -1011,6 +1070,7 @@ def reassembly_run(seed=13):
         return indices[:8], indices[8:12], indices[12:]
 
     def send(index, length, pieces, **options):
+        options.setdefault("source", rng.getrandbits(32))
         datagram = run.datagram(index, length, **options)
         return run.send_fragments(datagram, next(idents), pieces)
 
@@ -1108,6 +1168,30 @@ def reassembly_run(seed=13):
     results = run.send_fragments(datagram, ident, [(0, 4, 1)])
     assert results[0].counts == ["DN_FRAGMENTS"]
     run.settle(idle=100)
+
+    # a length error seen by beat 7 drops the fragment alone, and a later
+    # one discards the datagram
+    run.case("late_length")
+    datagram = run.datagram(udp[5], 128)
+    ident = next(idents)
+    whole = fragment_packets(*datagram[:4], ident, [(0, 4, 1), (4, 8, 1), (12, 4, 0)], *datagram[4:])
+    run.down(whole[0])
+    assert run.down(whole[1], beats=8).counts == ["DN_DROP_MALFORMED"]
+    assert run.down(whole[1], beats=6).counts == ["DN_DROP_MALFORMED"]
+    run.down(whole[1])
+    assert run.down(whole[2]).reassembled
+    run.settle()
+    for beats in (9, 13, 15, 30):
+        datagram = run.datagram(tcp[3], 128)
+        ident = next(idents)
+        whole = fragment_packets(*datagram[:4], ident, [(0, 4, 1), (4, 8, 1), (12, 4, 0)], *datagram[4:])
+        run.down(whole[0])
+        assert run.down(whole[1], beats=beats).counts == ["DN_DROP_MALFORMED"]
+        run.down(whole[2])
+        assert not run.model.open[-1].words.get(0)
+        run.down(whole[0])
+        assert run.down(whole[1]).reassembled
+    run.settle()
 
     # a duplicate of a finished datagram opens a new context, and that
     # context and the oversize one stay until the restart below
@@ -1318,6 +1402,7 @@ def control_run(seed=17):
     run.case("new_prefix")
     targets = run.establish(run.distinct_flows(4, fresh=True))
     second = base_config(rng)
+    second.dst_prefix = rng.randbytes(12)
     other = Clat()
     other.enable(second)
     run.sink(0, SINK_STALLED)
@@ -1409,6 +1494,7 @@ def reset_ctl_run(seed=23):
     run.case("held_packets")
     targets = run.establish(run.distinct_flows(4, fresh=True))
     second = base_config(rng)
+    second.dst_prefix = bytes(~byte & 0xFF for byte in config.dst_prefix)
     other = Clat()
     other.enable(second)
     run.sink(0, SINK_STALLED)
@@ -1449,6 +1535,37 @@ def reset_ctl_run(seed=23):
     run.settle()
     run.op(OP_ALT, 0)
     run.restart()
+
+    # a control reset leaves the bist and table request toggles as they are,
+    # so it neither starts a request nor loses the next one
+    run.case("toggles_kept")
+    index = run.establish(run.distinct_flows(1, fresh=True))[0]
+    run.check_entry(index, run.model.entry(index).word())
+    run.write(IRQ_STATUS, 7)
+    run.write(CONTROL, 3)
+    run.bist_pins_first()
+    run.poll(IRQ_STATUS, 2, 2, 30000)
+    run.model.bist()
+    run.poll(STATUS, RUNNING, RUNNING | CLEARING)
+    run.reset_op(OP_CTL_RESET, 0, 4, 3)
+    run.wait(600)
+    run.op(OP_PINS, 1, 0, 0, 3)
+    run.read(STATUS, BIST_DONE, BIST_DONE | BIST_BUSY)
+    run.poll(STATUS, 0, RUNNING | CLEARING | DRAINING)
+    run.op(OP_CLOSED, 1)
+    run.configure(config)
+    run.enable()
+    index = run.establish(run.distinct_flows(1, fresh=True))[0]
+    run.check_entry(index, run.model.entry(index).word())
+    run.write(CONTROL, 3)
+    run.bist_pins_first()
+    run.poll(IRQ_STATUS, 2, 2, 30000)
+    run.model.bist()
+    run.poll(STATUS, RUNNING, RUNNING | CLEARING)
+    index = run.establish(run.distinct_flows(1, fresh=True))[0]
+    run.check_entry(index, run.model.entry(index).word())
+    run.down_entry(index)
+    run.counters()
 
     run.case("axi_abandon")
     accesses = ((OP_WRITE_ASYNC, HASH_SEED, 0x12345678, 0xF), (OP_READ_ASYNC, STATUS, 0, 0),
@@ -1530,6 +1647,7 @@ def bist_run(seed=31):
     idents = iter(range(0x3000, 0x4000))
 
     def wait_done():
+        run.bist_pins_first()
         run.poll(IRQ_STATUS, 2, 2, 30000)
         run.read(BIST_RESULT, 0x10000)
         run.read(STATUS, BIST_DONE, BIST_DONE | BIST_FAIL | BIST_BUSY)

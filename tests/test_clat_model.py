@@ -143,7 +143,33 @@ class Upstream(unittest.TestCase):
         self.assertEqual(clat.upstream(gre, 4).counts, ["UP_DROP_PROTOCOL"])
         unreachable = bytearray(pad(echo4(kind="03")))
         self.assertEqual(clat.upstream(unreachable, 4).counts, ["UP_DROP_PROTOCOL"])
-        self.assertEqual(clat.upstream(pad(udp4()), 5).counts, ["UP_DROP_MALFORMED"])
+        self.assertEqual(clat.upstream(pad(udp4()), 3).counts, ["UP_DROP_MALFORMED"])
+
+    def test_tlast_on_first_four_beats(self):
+        clat = block()
+        packet = pad(udp4(payload="a5" * 32))
+        self.assertEqual(clat.upstream(packet, 4).counts, ["UP_DROP_MALFORMED"])
+        self.assertEqual(clat.upstream(packet, 2).counts, ["UP_DROP_MALFORMED"])
+        short = clat.upstream(pad(udp4()), 5)
+        self.assertTrue(short.either)
+        self.assertFalse(clat.upstream(packet, 8).either)
+
+    def test_late_tlast_discards_extra_beats(self):
+        clat = block()
+        packet = pad(udp4(payload="a5" * 32))
+        normal = clat.upstream(packet, 8)
+        longer = clat.upstream(packet + bytes(range(16)), 10)
+        self.assertEqual(longer.counts, ["UP_PACKETS"])
+        self.assertEqual(longer.output, normal.output)
+
+    def test_early_tlast_after_beat_three_fills_zeros(self):
+        clat = block()
+        packet = pad(udp4(payload="a5" * 32))
+        filled = clat.upstream(packet[:40] + bytes(24), 8)
+        early = clat.upstream(packet[:40], 5)
+        self.assertEqual(early.counts, ["UP_PACKETS"])
+        self.assertEqual(early.output, filled.output)
+        self.assertEqual(len(early.output), 80)
 
     def test_victim_rotation(self):
         clat = block()
@@ -191,6 +217,50 @@ class Downstream(unittest.TestCase):
         self.assertEqual(clat.downstream(wrong, 6).counts, ["DN_DROP_ADDRESS"])
         request = reply6("8054", "9a6d", kind="85")
         self.assertEqual(clat.downstream(pad(request), 6).counts, ["DN_DROP_PROTOCOL"])
+
+
+class LateLength(unittest.TestCase):
+    def setUp(self):
+        self.clat = block()
+        self.clat.upstream(pad(echo4()), 4)
+
+    def long_reply(self):
+        packet = bytearray(reply6("8054", "9a6d"))
+        packet[4:6] = (8 + 64).to_bytes(2, "big")
+        return bytes(packet) + bytes(64)
+
+    def test_within_eight_beats_dropped(self):
+        packet = pad(reply6("8054", "9a6d"))
+        for count in (5, 7, 8):
+            result = self.clat.downstream(packet + bytes(16), count)
+            self.assertEqual(result.counts, ["DN_DROP_MALFORMED"])
+            self.assertIsNone(result.output)
+        self.assertEqual(self.clat.downstream(packet + bytes(64), 10).counts, ["DN_DROP_MALFORMED"])
+
+    def test_longer_direct_packet(self):
+        packet = self.long_reply()
+        normal = self.clat.downstream(packet, 14)
+        self.assertEqual(normal.counts, ["DN_PACKETS"])
+        later = self.clat.downstream(packet + bytes(32), 18)
+        self.assertEqual(later.counts, ["DN_DROP_MALFORMED"])
+        self.assertEqual(later.output, normal.output)
+        earlier = self.clat.downstream(packet, 11)
+        self.assertEqual(earlier.counts, ["DN_DROP_MALFORMED"])
+        self.assertIsNone(earlier.output)
+        self.assertEqual(earlier.loose_beats, 11)
+        self.assertEqual(self.clat.counts["DN_PACKETS"], 1)
+
+    def test_fragment(self):
+        words = b"".join(bytes([i] * 8) for i in range(16))
+        first = fragment6(7, 0, 1, words[:32])
+        self.clat.downstream(pad(first), beats(first))
+        self.assertEqual(len(self.clat.open), 1)
+        second = fragment6(7, 4, 1, words[32:128])
+        self.assertEqual(self.clat.downstream(second, 8).counts, ["DN_DROP_MALFORMED"])
+        self.assertEqual(len(self.clat.open), 1)
+        self.assertEqual(self.clat.downstream(second, 9).counts, ["DN_DROP_MALFORMED"])
+        self.assertEqual(len(self.clat.open), 0)
+        self.assertEqual(self.clat.free_blocks, 64)
 
 
 class Reassembly(unittest.TestCase):
