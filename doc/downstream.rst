@@ -133,12 +133,12 @@ direct request waiting for the request register.
      - taken
      - returned
    * - descriptor slot
-     - 8
+     - 10
      - at the first beat
      - when the packet's last beat leaves the buffer, or at its end if it
        wrote no beat
    * - lookup credit
-     - 4
+     - 10
      - at the first beat, or by the read-out at its request
      - when the rebuild uses the result, or at beat 5 if no lookup is made
 
@@ -147,6 +147,81 @@ waits in one pending register and goes ahead of the read-out. The order of
 requests is kept in a queue, so the rebuild takes direct packets and
 datagrams in the order of their lookups, and results come back in that order.
 An empty result queue passes the table's result straight through.
+
+Buffering behind a read-out
+---------------------------
+
+The rebuild sends one packet at a time, so a reassembled datagram holds the
+LAN output for its whole length while direct packets keep arriving. The
+descriptor slots and lookup credits are sized so that the direct packets
+that arrive during the longest read-out of the sustained workload are held
+without lowering `wan_in_tready`. The workload sends minimum-size direct
+packets (6 IPv6 beats, 4 IPv4 beats) and, after every 110 or so direct
+beats, one datagram of 64 to 256 bytes in two to four fragments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - longest datagram, as IPv4
+     - 276 bytes, 35 beats
+   * - output held by that datagram, H
+     - 35 cycles, plus any cycle in which the read-out queue is empty
+   * - spacing of direct first beats
+     - 6 cycles
+   * - credit held by a direct packet, from its first beat until it starts
+     - 11 cycles
+   * - slot held by a direct packet, until its last buffered beat leaves
+     - 13 cycles
+
+The read-out is not the limit. The bank budget gives every bank one
+fragment read in 8 cycles, which is one word a cycle over the eight banks,
+and the read-out fills its eight-word queue while the datagram waits for its
+turn. The workload run shows at most 2 cycles a datagram in which the rebuild
+waits for a word, so H is taken as 37.
+
+Without a backlog ahead of the read-out, a direct packet that arrived more
+than 11 cycles before it started has already started too. The packets that
+hold a credit when the read-out ends are then those whose first beats fall
+in the last H + 11 = 48 cycles, which is 8 packets at one first beat every 6
+cycles. A slot is held 2 cycles longer, which can make it 9. The input
+decides one cycle ahead and counts the claim of a first beat held in the
+input register, so one more credit and one more slot must be free for the
+next packet to be accepted. That gives 9 credits and 10 slots. Both are set
+to 10, and the spare credit covers a read-out held up to 6 cycles longer
+than H. Direct packets need at most 4 output cycles for every 6 input
+cycles, so the backlog drains before the next datagram, which is at least
+110 direct beats behind.
+
+The beat buffer is not the limit either. A direct packet writes only its
+beats from 5 on (one word for a minimum-size packet), and fragment words
+leave for the banks at one a cycle.
+
+Measured on the top-level testbench workload run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slots and credits
+     - down_beats_per_cycle
+     - fewest free slots
+     - fewest free credits
+   * - 8 and 4
+     - 0.9303
+     - 3
+     - 0
+   * - 10 and 10
+     - 1.0000
+     - 2
+     - 3
+
+Each extra credit adds a 51-bit result queue entry and each extra slot a
+106-bit descriptor queue entry, which together cost about 550 flops. The
+head of the result queue is selected from ten entries, which lengthens the
+path from the queue into the checksum sums of the rebuild. That path keeps
+more than 100 ps of slack in synthesis of the unit alone at the slow corner,
+without wire load.
 
 `lan_out_tvalid` is the output register's valid flop AND ~`core_reset`. The
 rebuild sees only the registered ready of the spare register, so
@@ -210,8 +285,12 @@ the rebuild and reads words 0 upwards, no faster than its eight-word queue
 can take the returned data. The context and its blocks are freed once every
 word has returned and the rebuild has taken the descriptor.
 
-A free-running counter gives a tick every `REASM_TICK` + 1 cycles, and each
-open context counts ticks from its allocation, saturating at 255. The lowest
+A counter gives a tick every `REASM_TICK` + 1 cycles, and each open context
+counts ticks from its allocation, saturating at 255. The counter restarts at
+every flush of the contexts, which is also when a new `REASM_TICK` is loaded,
+because a count already past the new value would not match it again until
+the counter wraps. A context therefore times out between `REASM_LIMIT` - 1
+and `REASM_LIMIT` tick periods after its allocation. The lowest
 incomplete context whose age has reached `REASM_LIMIT` is freed with
 `ev_reasm_timeout`. One context is freed per cycle, the writer's commit first,
 then the read-out, then a timeout. `flush_contexts` frees every incomplete
@@ -226,11 +305,11 @@ State held
    * - state
      - size
    * - descriptor queue
-     - 8 entries of 106 bits (direct and fragment fields share 54 bits)
+     - 10 entries of 106 bits (direct and fragment fields share 54 bits)
    * - beat buffer markers and read queue
      - 128 x 2 bits, 3 beats
    * - result queue and request order
-     - 4 entries of 51 bits, 4 x 1 bit
+     - 10 entries of 51 bits, 10 x 1 bit
    * - rebuild
      - one prepared and one active packet
    * - context

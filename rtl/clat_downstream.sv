@@ -71,8 +71,8 @@ module clat_downstream #(
   output logic        bist_fail
 );
 
-  localparam int DescriptorDepth = 8;
-  localparam int ResultDepth = 4;
+  localparam int DescriptorDepth = 10;
+  localparam int ResultDepth = 10;
   localparam int SlotWidth = $clog2(DescriptorDepth + 1);
   localparam int CreditWidth = $clog2(ResultDepth + 1);
 

@@ -428,12 +428,14 @@ module clat_reasm #(
 
   assign tick = tick_count == cfg_reasm_tick;
 
+  // restart the tick with every flush, because a new REASM_TICK is loaded
+  // then and a count already past it would not match again until it wraps
   always_ff @(posedge clk) begin
     if (core_reset) begin
       tick_count <= 32'd0;
       ev_timeout <= 1'b0;
     end else begin
-      tick_count <= tick ? 32'd0 : tick_count + 32'd1;
+      tick_count <= (tick || flush_contexts) ? 32'd0 : tick_count + 32'd1;
       ev_timeout <= timeout_grant;
     end
   end
