@@ -123,9 +123,12 @@ module clat_pending_inserts #(
     end
   end
 
+  // The free slot behind the last entry takes the candidate in every cycle,
+  // and allocate only moves count. That keeps the late miss decision off the
+  // enables of the slot registers, which close the one-cycle lookup.
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS - 1; i++) begin
-      if (allocate && (push_slot == COUNT_BITS'(i))) begin
+      if (push_slot == COUNT_BITS'(i)) begin
         slot_set[i] <= allocate_set;
         slot_way[i] <= allocate_way;
         slot_entry[i] <= allocate_entry;
@@ -135,7 +138,7 @@ module clat_pending_inserts #(
         slot_entry[i] <= slot_entry[i + 1];
       end
     end
-    if (allocate && (push_slot == COUNT_BITS'(SLOTS - 1))) begin
+    if (push_slot == COUNT_BITS'(SLOTS - 1)) begin
       slot_set[SLOTS - 1] <= allocate_set;
       slot_way[SLOTS - 1] <= allocate_way;
       slot_entry[SLOTS - 1] <= allocate_entry;

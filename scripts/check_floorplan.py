@@ -207,6 +207,42 @@ record("row", bool(macros) and not off_row,
        f"{len(off_row)} of {len(macros)} macros off the middle line of the core by more than {ROW_TOLERANCE_UM} um"
        + (f", for example {off_row[0]}" if off_row else ""))
 
+# macro legality
+site = block.getRows()[0].getSite() if block.getRows() else None
+illegal = []
+for inst in macros:
+    box = inst.getBBox()
+    if not (core.xMin() <= box.xMin() and box.xMax() <= core.xMax()
+            and core.yMin() <= box.yMin() and box.yMax() <= core.yMax()):
+        illegal.append(f"{inst.getName()} outside the core")
+    if site is not None and ((box.xMin() - core.xMin()) % site.getWidth() or (box.yMin() - core.yMin()) % site.getHeight()):
+        illegal.append(f"{inst.getName()} off the placement grid")
+    if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+        illegal.append(f"{inst.getName()} is {inst.getPlacementStatus()}, not fixed")
+for first in range(len(macros)):
+    for second in range(first + 1, len(macros)):
+        a = macros[first].getBBox()
+        b = macros[second].getBBox()
+        if a.xMax() > b.xMin() and b.xMax() > a.xMin() and a.yMax() > b.yMin() and b.yMax() > a.yMin():
+            illegal.append(f"{macros[first].getName()} overlaps {macros[second].getName()}")
+record("legal", bool(macros) and not illegal,
+       f"{len(illegal)} macro faults" + (f", for example {illegal[0]}" if illegal else " (inside the core, on the site grid, fixed, no overlap)"))
+
+# supply connections
+unconnected = []
+for inst in instances:
+    for iterm in inst.getITerms():
+        if iterm.getSigType() not in ("POWER", "GROUND"):
+            continue
+        net = iterm.getNet()
+        if net is None or net.getSigType() != iterm.getSigType():
+            unconnected.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+supply_nets = [net for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")]
+unwired = [net.getName() for net in supply_nets if not net.getSWires()]
+record("supply", bool(supply_nets) and not unconnected and not unwired,
+       f"{len(unconnected)} supply pins off their net, {len(unwired)} of {len(supply_nets)} supply nets without a grid"
+       + (f", for example {(unconnected + unwired)[0]}" if unconnected or unwired else ""))
+
 # routing layers
 settings = read_settings(config_path)
 layer_errors = []

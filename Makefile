@@ -1,0 +1,35 @@
+SHELL := /bin/bash
+ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST))))
+PLACED = build/flow/results/asap7/clat/base/3_place.odb
+
+include flow/flow.mk
+
+.PHONY: all ci model model-tests cases-check bench early floorplan-check
+
+all: ci
+
+# protocol models, outside CI
+model:
+	model/murphi/run.sh
+
+# reference model and the generated cases
+model-tests:
+	python3 -m unittest tests/test_clat_model.py
+
+cases-check:
+	rm -rf build/cases
+	python3 tests/gen_cases.py --out build/cases
+	diff -r tests/cases build/cases
+
+# lock, design and the testbench through sign-off
+bench:
+	signoff run signoff/clat.toml --only lock,design,bench --out build/signoff/ci-function
+
+# constraints and taps on the placed database
+early: place
+	signoff run signoff/clat.toml --early $(PLACED) --out build/signoff/ci-early
+
+floorplan-check: place
+	openroad -python scripts/check_floorplan.py $(PLACED) flow/config.mk
+
+ci: model-tests cases-check bench early floorplan-check

@@ -1,0 +1,2 @@
+# repair buffers added since the grid was built have no supply yet
+global_connect
