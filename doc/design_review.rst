@@ -36,7 +36,9 @@ named cases printed inside them (`case NAME`).
      - The guarantee is stated as `REASSEMBLY_CONTEXTS` datagrams of up to
        8 KiB divided by that number. A fragment that finds no block discards
        its datagram and is counted.
-     - `+test=reassembly`, cases `contexts_full`, `pool_exhausted`
+     - `+test=reassembly`, cases `contexts_full`, `pool_full`; the model's
+       unit test `test_pool_exhausted` at 8 contexts, because with the 4
+       contexts of this build the pool cannot run out
    * - 3
      - With set s full and way 3 the victim of flow X, a packet of the evicted
        flow Y reads bank 3 before the insert is written and leaves with X's

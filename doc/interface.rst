@@ -623,7 +623,7 @@ one; otherwise it is malformed.
 
 A context is matched on the IPv4 source (the last 32 bits of the IPv6
 source), the 32-bit identification and the protocol code. There are
-`REASSEMBLY_CONTEXTS` contexts (8 in this build) and a pool of 64 blocks of
+`REASSEMBLY_CONTEXTS` contexts (4 in this build) and a pool of 64 blocks of
 16 words (128 bytes). Each block holds a mask of received words. For each
 fragment, in order of arrival:
 
@@ -660,8 +660,11 @@ complete, the context is freed with its blocks, counted in
 `DN_REASM_TIMEOUT`, and `IRQ_STATUS.reassembly_timeout` is set.
 
 At most `REASSEMBLY_CONTEXTS` datagrams are held at once. Each of up to 8,192
-divided by `REASSEMBLY_CONTEXTS` bytes always finds its blocks; larger ones,
-up to 2,048 bytes, do while blocks remain.
+divided by `REASSEMBLY_CONTEXTS` bytes always finds its blocks. With 4
+contexts that is 2,048 bytes, the largest datagram accepted, so the pool
+cannot run out before the contexts do and `DN_REASM_NO_BLOCK` stays zero in
+this build. With more contexts, a datagram larger than its share, up to
+2,048 bytes, finds its blocks while blocks remain.
 
 Output order
 ------------

@@ -34,6 +34,8 @@ CHECKSUM_OFFSET = {0: 2, 1: 16, 2: 6}
 
 TABLE_SETS = 128
 TABLE_WAYS = 8
+# the build's REASSEMBLY_CONTEXTS
+REASSEMBLY_CONTEXTS = 4
 TABLE_SIZE = TABLE_SETS * TABLE_WAYS
 PORT_RANGE = 1024
 
@@ -168,7 +170,7 @@ class Context:
 
 
 class Clat:
-    def __init__(self, contexts=8):
+    def __init__(self, contexts=REASSEMBLY_CONTEXTS):
         self.contexts = contexts
         self.config = Config()
         self.active = Config()

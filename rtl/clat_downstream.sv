@@ -1,5 +1,5 @@
 module clat_downstream #(
-  parameter int REASSEMBLY_CONTEXTS = 8
+  parameter int REASSEMBLY_CONTEXTS = 4
 ) (
   input  logic        clk,
   input  logic        core_reset,

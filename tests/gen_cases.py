@@ -8,7 +8,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from clat_model import (  # noqa: E402
-    COUNTERS, PORT_RANGE, TABLE_SETS, Clat, Config, be16, counter_address,
+    COUNTERS, PORT_RANGE, REASSEMBLY_CONTEXTS, TABLE_SETS, Clat, Config, be16, counter_address,
     hash_set, header_checksum, ones_sum, put16,
 )
 
@@ -742,6 +742,13 @@ def latency_run(seed=11):
     kept = changed(template, 6, 0x40)
     assert one_raw(0, kept).counts == ["UP_PACKETS"]
 
+    # types that differ from 0 or 8 in one bit
+    run.case("icmp_type_bits")
+    echo = lan_packet(rng, 1, known[1], known[2], run.destination(), 28, icmp_type=8)
+    for icmp_type in (0x40, 0x48, 0x01, 0x09, 0x80, 0x88):
+        result = one_raw(0, changed(echo, 20, icmp_type))
+        assert result.counts == ["UP_DROP_PROTOCOL"], (icmp_type, result.counts)
+
     # tlast after beat 3 is overruled by T, with extra beats discarded or
     # missing beats sent as zero bytes
     run.case("up_late_tlast")
@@ -975,6 +982,20 @@ def stall_run(seed=5):
     run.source(1, 256)
     run.sink(0, SINK_READY)
     run.sink(1, SINK_READY)
+
+    # long packets arrive while wan_out is stopped, so the upstream beat
+    # buffer fills and lan_in must wait
+    run.case("buffer_full")
+    udp_flows = [flow for flow in known if flow[0] == 17]
+    rounds = [(1000, 1499, 1500, 1500)] + [(600, second, 28, 28) for second in range(360, 540, 16)]
+    for lengths in rounds:
+        run.sink(0, SINK_STALLED)
+        for length in lengths:
+            run.up_flow(rng.choice(udp_flows), length=length)
+        run.release()
+        run.wait(300)
+        run.sink(0, SINK_READY)
+        run.settle()
     run.end()
     return run
 
@@ -1052,6 +1073,60 @@ def table_run(seed=7):
     run.read(TABLE_INDEX, other)
     run.read(TABLE_DATA_LO, word & 0xFFFFFFFF)
     run.read(TABLE_DATA_HI, word >> 32)
+
+    # two full sets evict in turn, each by its own victim pointer
+    run.case("victim_per_set")
+    spare = [s for s in range(TABLE_SETS) if s not in chosen]
+    left, right = rng.sample(spare, 2)
+    run.establish(run.flows_in_set(left, 8) + run.flows_in_set(right, 8))
+    for chosen_set in (left, right, left, left, right, left, right, right, right, left):
+        result = run.up_flow(run.flows_in_set(chosen_set, 1)[0])
+        assert "UP_EVICTIONS" in result.counts, result.counts
+    run.settle()
+    for chosen_set in (left, right):
+        for way in range(8):
+            index = way * TABLE_SETS + chosen_set
+            run.check_entry(index, run.model.entry(index).word())
+
+    # forward lookups of hits every few cycles while entries are read
+    run.case("read_under_load")
+    hits = run.establish(run.distinct_flows(4, protocols=(17,), fresh=True))
+    hit_flows = [(17, run.model.entry(index).address, run.model.entry(index).port) for index in hits]
+    for n in range(360):
+        run.up_flow(hit_flows[n % len(hit_flows)], length=28)
+    run.release()
+    stable = run.stable_entries(set())
+    ways = [index for index in stable if index // TABLE_SETS in (3, 4, 5)]
+    for n in range(48):
+        index = rng.choice(ways if n % 4 else stable)
+        run.check_entry(index, run.model.entry(index).word())
+    run.settle()
+
+    # every insert and every reverse lookup below goes to bank 0, and the
+    # read-out of single-fragment datagrams adds reverse lookups next to the
+    # direct ones, so an insert can still be pending when the second packet
+    # of its flow is looked up. A burst sends at most one datagram for each
+    # context, because a read-out may still hold its context at the next one.
+    run.case("pending_hit")
+    idents = iter(range(0x5000, 0x6000))
+    for burst in range(6):
+        run.restart()
+        targets = run.establish(run.distinct_flows(12, protocols=(17, 6)))
+        pairs = run.distinct_flows(22, protocols=(17, 17, 6), fresh=True)
+        for position, flow in enumerate(pairs):
+            gap = burst if position == 0 else 0
+            first = run.up_flow(flow, length=28 if flow[0] == 17 else 40, gap=gap)
+            second = run.up_flow(flow, length=28 if flow[0] == 17 else 40)
+            assert first.index < TABLE_SETS and second.index == first.index
+        for n in range(30):
+            index = targets[n % len(targets)]
+            if n % 5 == 4 and n < 5 * REASSEMBLY_CONTEXTS:
+                datagram = run.datagram(index, 16 if run.model.entry(index).code == 2 else 24)
+                words = 2 if run.model.entry(index).code == 2 else 3
+                run.send_fragments(datagram, next(idents), [(0, words, 0)])
+            else:
+                run.down_entry(index)
+        run.settle()
     run.end()
     return run
 
@@ -1141,16 +1216,20 @@ def reassembly_run(seed=13):
     run.case("readout_drops")
     base = run.config.port_base
     empty = next(i for i in range(len(run.model.table)) if not run.model.entry(i).valid)
-    results = send(udp[0], 72, [(0, 5, 1), (5, 4, 0)], port=(base - 1) & 0xFFFF)
-    assert results[-1].counts[-1] == "DN_DROP_PORT"
-    results = send(udp[1], 72, [(0, 5, 1), (5, 4, 0)], checksum=0)
-    assert results[-1].counts[-1] == "DN_DROP_MALFORMED"
-    results = send(icmp[3], 72, [(0, 5, 1), (5, 4, 0)], icmp_type=1)
-    assert results[-1].counts[-1] == "DN_DROP_PROTOCOL"
-    results = send(empty, 72, [(0, 5, 1), (5, 4, 0)], protocol=17)
-    assert results[-1].counts[-1] == "DN_DROP_ENTRY"
-    results = send(udp[2], 72, [(0, 5, 1), (5, 4, 0)], protocol=6)
-    assert results[-1].counts[-1] == "DN_DROP_ENTRY"
+    drops = [
+        (udp[0], {"port": (base - 1) & 0xFFFF}, "DN_DROP_PORT"),
+        (udp[1], {"checksum": 0}, "DN_DROP_MALFORMED"),
+        (icmp[3], {"icmp_type": 1}, "DN_DROP_PROTOCOL"),
+        (empty, {"protocol": 17}, "DN_DROP_ENTRY"),
+        (udp[2], {"protocol": 6}, "DN_DROP_ENTRY"),
+    ]
+    # a dropped datagram holds its context until its read-out ends, so the
+    # drops go in groups of at most one per context
+    for position, (index, options, counter) in enumerate(drops):
+        if position and position % REASSEMBLY_CONTEXTS == 0:
+            run.settle()
+        results = send(index, 72, [(0, 5, 1), (5, 4, 0)], **options)
+        assert results[-1].counts[-1] == counter, (counter, results[-1].counts)
     stray = fragment_packets(bytes(64), 17, bytes(run.config.dst_prefix) + bytes(4),
                              run.config.own_address()[:15] + b"\x00", 5, [(0, 4, 1)])[0]
     assert run.down(stray).counts == ["DN_DROP_ADDRESS"]
@@ -1191,7 +1270,7 @@ def reassembly_run(seed=13):
         assert not run.model.open[-1].words.get(0)
         run.down(whole[0])
         assert run.down(whole[1]).reassembled
-    run.settle()
+        run.settle()
 
     # a duplicate of a finished datagram opens a new context, and that
     # context and the oversize one stay until the restart below
@@ -1208,25 +1287,28 @@ def reassembly_run(seed=13):
 
     run.case("contexts_full")
     targets = udp + tcp + icmp
+    contexts = REASSEMBLY_CONTEXTS
     parts = []
-    for n in range(9):
+    for n in range(contexts + 1):
         datagram = run.datagram(targets[n], 1024)
         parts.append((datagram, next(idents), [(32 * i, 32, int(i < 3)) for i in range(4)]))
-    for datagram, ident, pieces in parts[:8]:
+    for datagram, ident, pieces in parts[:contexts]:
         run.send_fragments(datagram, ident, pieces[:1])
-    results = run.send_fragments(parts[8][0], parts[8][1], parts[8][2][:1])
+    results = run.send_fragments(parts[contexts][0], parts[contexts][1], parts[contexts][2][:1])
     assert results[0].counts == ["DN_REASM_NO_CONTEXT"]
     for step in range(1, 4):
-        for datagram, ident, pieces in parts[:8]:
+        for datagram, ident, pieces in parts[:contexts]:
             run.send_fragments(datagram, ident, [pieces[step]])
     run.settle()
-    results = run.send_fragments(parts[8][0], parts[8][1], parts[8][2])
+    results = run.send_fragments(*parts[contexts])
     assert results[-1].reassembled
     run.settle()
 
-    run.case("pool_exhausted")
+    # with four contexts every context holds its guaranteed 2,048 bytes at
+    # once and the pool is full, so the next datagram finds no context
+    run.case("pool_full")
     parts = []
-    for n in range(4):
+    for n in range(contexts):
         datagram = run.datagram(targets[n], 2048)
         pieces = [(62 * i, 62, 1) for i in range(4)] + [(248, 8, 0)]
         parts.append((datagram, next(idents), pieces))
@@ -1234,7 +1316,7 @@ def reassembly_run(seed=13):
     small = run.datagram(targets[5], 64)
     ident = next(idents)
     results = run.send_fragments(small, ident, [(0, 4, 1)])
-    assert results[0].counts == ["DN_REASM_NO_BLOCK"]
+    assert results[0].counts == ["DN_REASM_NO_CONTEXT"], results[0].counts
     for datagram, ident_value, pieces in parts:
         results = run.send_fragments(datagram, ident_value, pieces[4:])
         assert results[0].reassembled
@@ -1242,6 +1324,26 @@ def reassembly_run(seed=13):
     results = run.send_fragments(small, ident, [(0, 4, 1), (4, 4, 0)])
     assert results[-1].reassembled
     run.settle()
+
+    # direct packets take the lookup credits behind a stopped lan_out while
+    # a datagram completes and waits for its read-out
+    run.case("stalled_readout")
+    direct = udp + tcp + icmp
+    for count in (4, 8, 9, 10, 11, 12, 16):
+        run.sink(1, SINK_STALLED)
+        datagram = run.datagram(udp[count % len(udp)], 64)
+        ident = next(idents)
+        run.send_fragments(datagram, ident, [(0, 4, 1)])
+        for n in range(count):
+            run.down_entry(direct[(count + n) % len(direct)])
+        results = run.send_fragments(datagram, ident, [(4, 4, 0)])
+        assert results[0].reassembled
+        for n in range(6):
+            run.down_entry(direct[n % len(direct)])
+        run.release()
+        run.wait(400)
+        run.sink(1, SINK_READY)
+        run.settle()
 
     # one tick is 64 cycles and the lifetime four ticks, so a context times
     # out between 192 and 256 cycles after it is taken
@@ -1430,6 +1532,26 @@ def control_run(seed=17):
         run.check_entry(index, run.model.entry(index).word())
     empty = next(i for i in range(len(run.model.table)) if not run.model.entry(i).valid)
     run.check_entry(empty, 0)
+
+    # the downstream checksum under prefixes whose address byte 10 bit 0 is
+    # clear, and once set, with random bits around it so its sums carry
+    run.case("prefix_bits")
+    for low_bit in (0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0):
+        run.disable()
+        config = base_config(rng)
+        prefix = bytearray(rng.randbytes(12))
+        prefix[10] = (prefix[10] & 0xFE) | low_bit
+        config.dst_prefix = bytes(prefix)
+        run.configure(config)
+        run.enable()
+        indices = run.establish(run.distinct_flows(6))
+        for _ in range(12):
+            index = rng.choice(indices)
+            protocol = CODE_PROTO[run.model.entry(index).code]
+            length = rng.choice((8, 9, 20, 33, 64, 150))
+            run.down_entry(index, length=max(length, 20) if protocol == 6 else length,
+                           source=rng.getrandbits(32))
+        run.settle()
     run.end()
     return run
 
@@ -1714,6 +1836,26 @@ def bist_run(seed=31):
     run.settle()
     run.down_entry(index)
     run.settle()
+
+    # a packet dropped for its length after its reverse lookup has been
+    # asked for, with the test started while the result is on its way
+    run.case("bist_in_lookup")
+    for delay in range(4, 16, 2):
+        index = run.establish(run.distinct_flows(1, protocols=(17,), fresh=True))[0]
+        long_udp = run.entry_packet(index, length=200)
+        result = run.down(long_udp, beats=8)
+        assert result.counts == ["DN_DROP_MALFORMED"] and result.output is None, result
+        run.write(IRQ_STATUS, 7)
+        run.release()
+        run.wait(delay)
+        run.op(OP_BIST_PIN, 2)
+        run.bist_pins_first()
+        run.poll(STATUS, RUNNING, RUNNING | CLEARING)
+        run.model.bist()
+        index = run.establish(run.distinct_flows(1, protocols=(17,), fresh=True))[0]
+        run.down_entry(index)
+        run.down_entry(index, length=100)
+        run.settle()
 
     run.case("done_cleared")
     run.reset_op(OP_CORE_RESET, 0, 12, 2)

@@ -4,7 +4,7 @@ import unittest
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
-from clat_model import Clat, Config, hash_set, ones_sum  # noqa: E402
+from clat_model import POOL_BLOCKS, REASSEMBLY_CONTEXTS, Clat, Config, hash_set, ones_sum  # noqa: E402
 
 SRC_PREFIX = bytes.fromhex("20010db8 00000000 00000000".replace(" ", ""))
 DST_PREFIX = bytes.fromhex("0064ff9b 00000000 00000000".replace(" ", ""))
@@ -18,8 +18,8 @@ def config(**changes):
     return cfg
 
 
-def block(config_=None):
-    clat = Clat()
+def block(config_=None, contexts=REASSEMBLY_CONTEXTS):
+    clat = Clat(contexts)
     clat.enable(config_ or config())
     return clat
 
@@ -298,11 +298,28 @@ class Reassembly(unittest.TestCase):
         packet = fragment6(4, 250, 0, data)
         self.assertEqual(self.clat.downstream(pad(packet), beats(packet)).counts, ["DN_REASM_OVERSIZE"])
 
-    def test_contexts_and_pool(self):
-        for ident in range(8):
-            self.send(10 + ident, 0, 1, 1)
+    def test_contexts_full(self):
+        for ident in range(REASSEMBLY_CONTEXTS):
+            self.assertEqual(self.send(10 + ident, 0, 1, 1).counts, ["DN_FRAGMENTS"])
         self.assertEqual(self.send(99, 0, 1, 1).counts, ["DN_REASM_NO_CONTEXT"])
-        clat = block()
+        self.assertEqual(len(self.clat.open), REASSEMBLY_CONTEXTS)
+
+    def test_pool_full(self):
+        # every context holds a datagram of 16 blocks, which this build's
+        # pool can always give, so the next datagram lacks a context
+        self.assertLessEqual(REASSEMBLY_CONTEXTS * 16, POOL_BLOCKS)
+        words = bytes(8 * 248)
+        for ident in range(REASSEMBLY_CONTEXTS):
+            packet = fragment6(20 + ident, 0, 1, words)
+            self.assertEqual(self.clat.downstream(pad(packet), beats(packet)).counts, ["DN_FRAGMENTS"])
+        packet = fragment6(30, 0, 1, bytes(8))
+        self.assertEqual(self.clat.downstream(pad(packet), beats(packet)).counts, ["DN_REASM_NO_CONTEXT"])
+        self.assertEqual(self.clat.free_blocks, POOL_BLOCKS - 16 * REASSEMBLY_CONTEXTS)
+
+    def test_pool_exhausted(self):
+        # with more contexts than the pool can fill, the fifth large datagram
+        # finds a context but no block
+        clat = block(contexts=8)
         words = bytes(8 * 248)
         for ident in range(4):
             packet = fragment6(20 + ident, 0, 1, words)
@@ -310,7 +327,7 @@ class Reassembly(unittest.TestCase):
         packet = fragment6(30, 0, 1, bytes(8))
         self.assertEqual(clat.downstream(pad(packet), beats(packet)).counts, ["DN_REASM_NO_BLOCK"])
         self.assertEqual(clat.free_blocks, 0)
-
+        self.assertEqual(len(clat.open), 4)
 
 if __name__ == "__main__":
     unittest.main()
