@@ -23,7 +23,7 @@ cases-check:
 
 # lock, design and the testbench through sign-off
 bench:
-	signoff run signoff/clat.toml --only lock,design,bench --out build/signoff/ci-function
+	signoff run signoff/clat.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
 # constraints and taps on the placed database
 early: place
