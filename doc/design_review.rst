@@ -27,8 +27,8 @@ named cases printed inside them (`case NAME`).
      - A 16-bit received mask for each block. A duplicate is dropped and the
        datagram kept, a partial overlap discards it, and a complete context no
        longer matches.
-     - `+test=reassembly`, cases `duplicate`, `partial_overlap`,
-       `duplicate_lost_same_size`
+     - `+test=reassembly`, cases `duplicate_kept`, `partial_overlap`,
+       `duplicate_lost`
    * - 2
      - Eight 1,480-byte datagrams need 96 blocks of 128 bytes, and the pool
        holds 64, so a datagram is dropped while contexts are free.
@@ -46,8 +46,8 @@ named cases printed inside them (`case NAME`).
      - high
      - Pending inserts keep set, way and entry, and replace the bank word in
        every lookup, reverse lookup, table read and victim choice.
-     - protocol model `lookup_pipeline`; `+test=review`, cases
-       `evict_return`, `insert_behind_reverse`
+     - protocol model `lookup_pipeline`; `+test=table`, cases
+       `evict_return`, `two_flows_full`, `deferred_insert`, `pending_hit`
    * - 4
      - The ICMP identifier is in bytes 24 and 25, so a key registered after
        beat 2 maps every ping of a host to one entry, and the ICMP type word
@@ -55,7 +55,7 @@ named cases printed inside them (`case NAME`).
      - high
      - The key is registered after beat 3 for every protocol, and the type
        word is part of the adjustment in both directions.
-     - `+test=review`, case `icmp_two_identifiers`
+     - `+test=latency`, case `icmp_echo`
    * - 5
      - The shipped bank model ORs each write, so an eviction stores the OR of
        two entries, a cleared table stays unknown from a random start, and a
@@ -63,8 +63,8 @@ named cases printed inside them (`case NAME`).
      - high
      - Plain-write models of both macros are written and named for every
        simulation.
-     - `+test=review`, case `eviction_data`; `+test=bist_register`; BIST on
-       the final netlist
+     - `+test=table`, case `eviction_entry`; `+test=bist`, case
+       `bist_register`; BIST on the final netlist (not run yet)
    * - 6
      - BIST started during traffic sends buffered packets with March data
        and completes contexts whose blocks were overwritten.
@@ -72,7 +72,7 @@ named cases printed inside them (`case NAME`).
      - A start stops both inputs at a packet boundary, waits until the block
        holds no packet, discards the contexts, runs the test and clears the
        table before the inputs reopen.
-     - `+test=bist_register`, `+test=bist_pin`
+     - `+test=bist`, cases `bist_register`, `busy_ignored`, `bist_pin`
    * - 7
      - A control reset alone returns prefixes, seed and port base to reset
        values while the core translates, and flows hashed with the old seed
@@ -81,8 +81,8 @@ named cases printed inside them (`case NAME`).
      - `enable`, cleared by either reset, stops new packets. The
        configuration can be written only while it is clear, and setting it
        clears the table.
-     - `+test=reset_control`, cases `ctl_reset_held_packets`,
-       `traffic_before_enable`
+     - `+test=reset_ctl`, case `held_packets`; `+test=control`, case
+       `before_enable`
    * - 8
      - With `rst_n` falling mid-cycle the registered `tready` still shows 1 at
        the next edge while the input register is reset, so a beat is lost.
@@ -90,20 +90,21 @@ named cases printed inside them (`case NAME`).
      - Every `tready` and `tvalid` output is gated by the internal reset,
        which is now a registered signal (see case 15), and the integration
        notes say that a core reset ends an output packet without `tlast`.
-     - `+test=reset_core`, case `no_handshake_after_reset`
+     - `+test=reset_core`, cases `mid_packet_0` to `mid_packet_7`;
+       `+test=reset_min`
    * - 9
      - A WAN packet to port 22 indexes some entry and reaches a private host.
      - medium
      - A destination port outside the 1,024 ports from `PORT_BASE` is dropped
        and counted.
-     - `+test=review`, cases `port_below_range`, `port_above_range`
+     - `+test=latency`, case `port_range`
    * - 10
      - An IPv4 UDP checksum of 0x0000 adjusted incrementally gives a wrong
        IPv6 checksum, and an adjusted 0x0000 is illegal in IPv6.
      - medium
      - An upstream UDP datagram with a zero checksum is dropped and counted,
        and an adjusted 0x0000 is sent as 0xFFFF.
-     - `+test=review`, cases `udp_zero_checksum`, `udp_adjusted_zero`
+     - `+test=latency`, case `udp_zero`
    * - 11
      - A 28-byte packet is 6 IPv6 beats, so a fixed 8-cycle slot moves 0.75
        beat per cycle and still meets 8 cycles per packet, and the bank
@@ -111,14 +112,14 @@ named cases printed inside them (`case NAME`).
      - medium
      - The figures are beats per cycle and must be 1.0, and the bank budget
        is derived at 0.92 of a bank's cycles.
-     - `+test=workload` (both figures)
+     - `+test=workload`, case `virus` (both figures)
    * - 12
      - The bank Liberty charges 1.345 pJ on every clock edge, 2.82 mW whether
        accessed or not.
      - medium
      - Each macro clock is gated by its access enable, and the Liberty's
        power is used unchanged and reported as an estimate.
-     - power and IR run of the first full pass
+     - power and IR run of the first full pass (not run yet)
    * - 13
      - Swapping every flop for `SDFHx1` raises placed utilization from 53%
        to 56%, and at 300 um only three VSS bump columns lay inside the
@@ -126,8 +127,8 @@ named cases printed inside them (`case NAME`).
      - medium
      - The outline counts every flop as its scan flop, and the bump array is
        centred with alternating columns, 8 bumps a rail.
-     - CI floorplan check of placed utilization; IR run of the first full
-       pass
+     - CI floorplan check of placed utilization (run P3: 52.9%); IR run of
+       the first full pass (not run yet)
    * - 14
      - Packets wait in the upstream beat buffer behind a stalled `wan_out`
        when `ctl_rst_n` asserts alone. The configuration flops reset, and the
@@ -139,8 +140,8 @@ named cases printed inside them (`case NAME`).
      - The core holds an active copy of the configuration, loaded only when
        `enable` is set and the core holds no packet. The contexts are
        discarded and the table is cleared only then.
-     - `+test=reset_control`, cases `ctl_reset_held_packets`,
-       `reconfigure_while_held`
+     - `+test=reset_ctl`, case `held_packets`; `+test=control`, cases
+       `new_prefix`, `drain`
    * - 15
      - An asynchronously asserted reset drops `wan_out_tvalid` at an
        arbitrary phase in the framer's setup window, and `enable`, reset
@@ -149,8 +150,10 @@ named cases printed inside them (`case NAME`).
      - Both resets are synchronized for assertion and release. The internal
        resets and the gates on `tready`, `tvalid` and the AXI4-Lite handshakes
        are registered signals, timed as ordinary paths.
-     - `+test=reset_core`, `+test=reset_control`, `+test=reset_both`; the
-       constrained and crossings checks of sign-off
+     - `+test=reset_core`, `+test=reset_ctl`, `+test=reset_min` (both
+       resets at their minimum length, alone and together, from a random
+       start); the constrained check of `signoff run --early`; the
+       crossings check after layout (not run yet)
    * - 16
      - Fragments of words 0 to 3 and 8 to 9 with more to follow, then words 6
        and 7 as the last fragment, give 8 distinct words for a length of 8,
@@ -159,4 +162,4 @@ named cases printed inside them (`case NAME`).
      - A fragment that reaches beyond the known end, a second last fragment
        with another end, or a last fragment ending below a received word
        discards the datagram.
-     - `+test=reassembly`, case `missing_words`
+     - `+test=reassembly`, cases `missing_word`, `end_rules`

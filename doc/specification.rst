@@ -333,3 +333,30 @@ placement, chain 7 holding the `ctl_clk` domain, and no chain ends on a
 synchronizer's first stage. Clock gates are `ICGx1_ASAP7_75t_L` behind a
 wrapper, with `scan_en` on `SE`. A shift simulation flushes every chain on the
 final netlist, and the memory BIST runs there too.
+
+Size
+----
+
+The plan estimated about 10,000 flops and 50,000 instances, and left
+`REASSEMBLY_CONTEXTS` to be set within 4 to 16 from trial synthesis. At 8
+contexts the placed block held 67,063 instances and at 4 it holds 62,780
+(runs P1 to P3), so each context costs about 1,050 placed instances and the
+parameter is set to 4, the value nearest the estimate. With 4 contexts each
+context can hold the largest accepted datagram of 2,048 bytes, 16 blocks, so
+the 64-block pool never runs out before the contexts do.
+
+The block has 13,850 flops. The excess over the estimate is in the queues
+that full throughput needs: the fragment write and read-return queues of the
+eight slices (about 2,300 flops) and the downstream descriptor and lookup
+result queues of ten entries, which let direct packets flow in while a
+reassembled datagram holds the IPv4 rebuild (about 2,600 flops). Their sizes
+are derived in the sections on the lookup core and on the downstream path.
+Placement adds about 4,900 tap cells.
+
+Unit sections
+-------------
+
+Each unit has a section of its own: the lookup core and bank slices, the
+upstream path, the downstream path and reassembly, and the control,
+registers and resets. The protocol models and their decided rules are in the
+section on protocol models.
