@@ -28,7 +28,7 @@ repair. Hold before the tree is not meaningful and is not listed.
      - not routed
      - 67,063
      - 10,217
-     - `p1-p3-trial-placement.rst`
+     - `trial-placement.rst`
    * - P2
      - e830137 with `REASSEMBLY_CONTEXTS` = 4
      - detailed placement
@@ -38,9 +38,9 @@ repair. Hold before the tree is not meaningful and is not listed.
      - not routed
      - 62,867
      - 9,635
-     - `p1-p3-trial-placement.rst`
+     - `trial-placement.rst`
    * - P3
-     - b4d388d
+     - b4d388d RTL, an earlier floorplan script
      - detailed placement
      - -10.7
      - -23.6
@@ -48,4 +48,14 @@ repair. Hold before the tree is not meaningful and is not listed.
      - not routed
      - 62,780
      - 9,466
-     - `p1-p3-trial-placement.rst`
+     - `trial-placement.rst`
+   * - P4
+     - 5e18d5e, clean checkout, `make ci`
+     - detailed placement
+     - -4.8
+     - -21.3
+     - not routed
+     - not routed
+     - 62,832
+     - 9,624
+     - `trial-placement.rst`

@@ -1,4 +1,4 @@
-Trial placement, runs P1 to P3
+Trial placement, runs P1 to P4
 ==============================
 
 The three runs took the full RTL through synthesis, floorplan, scan-flop
@@ -7,8 +7,11 @@ slew and capacitance, and detailed placement, with the project's ORFS
 configuration at 1000 ps, 6 threads. P1 and P2 used the flow scripts of the
 working tree before they were committed in 9c90cdb. In those scripts the core,
 not the die, was 4:1, and repair buffers got no supply connection after
-placement. Both were corrected for P3, whose RTL and scripts are those of
-b4d388d.
+placement. Both were corrected for P3, whose RTL is that of b4d388d. P3's
+floorplan script was the working copy of a few minutes before 9c90cdb, which
+sizes the same core 0.756 um wider. P4 is the CI target `make ci` run on a
+clean checkout of 5e18d5e with 8 threads, so its figures come from committed
+files alone, and it is the run that the README cites.
 
 Size and the reassembly contexts
 --------------------------------
@@ -116,10 +119,22 @@ eight block-valid flags of the reassembly pool::
      - 10
      - rebuild `header_sum[19]`, then the pool's `block_valid` within 3 ps
 
+P4 repeats P3 from the committed files. Its die is 355.320 x 88.830 um
+(4.000:1) around a core of 351.000 x 84.510 um (29,663 um2), with 62,832
+placed instances, 52.8% placed utilization, a worst slack of -4.8 ps and a
+total of -21.3 ps over 8 endpoints::
+
+   u_upstream.u_checksum.source_pair[15]$_DFFE_PP_/D    941.91  946.68  -4.77 (VIOLATED)
+   u_downstream.u_reasm.u_pool.mask[1][50]$_DFFE_PP_/D  932.96  936.64  -3.68 (VIOLATED)
+
+In the same run the floorplan check passed its twelve checks, and
+`signoff run --early` passed lock, placement, exceptions, constrained and sdc.
+The whole of `make ci` took 27 minutes.
+
 Layout
 ------
 
-`p3-placed.png` shows P3 after detailed placement, with registers coloured by
+`p4-placed.png` shows P4 after detailed placement (`p3-placed.png` is P3), with registers coloured by
 unit (table red, upstream green, downstream orange, register file cyan) and
 other cells grey. The macro row sits on the middle line with the spine between
 banks 3 and 4 and the two beat buffers in it. The placer put most downstream

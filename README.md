@@ -10,7 +10,7 @@ clock, a 500 MHz AXI4-Lite control clock and ten SRAM macros, implemented with
 OpenROAD-flow-scripts and the project's own floorplan, power-grid and scan
 scripts.
 
-![P3 after detailed placement](runs/p3-placed.png)
+![P4 after detailed placement](runs/p4-placed.png)
 
 The block is not signed off. It has been taken through placement; clock tree,
 routing, GDS and the full sign-off run are the next work.
@@ -27,12 +27,12 @@ routing, GDS and the full sign-off run are the next work.
 | line and branch coverage | 90% | passed (own Verilator figure 99.0% line, 98.9% branch) | 18ce2b9 and later, `signoff run --only coverage` |
 | mutants, all modules | 26 of 30 | 24 of 30 (open) | b4d388d, `signoff run --only mutants` |
 | mutants, control logic | 14 of 20 | passed | b4d388d, `signoff run --only mutants` |
-| instances | about 50,000 | 62,780 after placement, `REASSEMBLY_CONTEXTS` = 4 | b4d388d, run P3 |
-| placed utilization | 53% | 52.9% | b4d388d, run P3 |
-| outline | 4:1 | 354.564 x 88.830 um die, 3.99:1 | b4d388d, run P3 |
-| setup at placement, func, SS | within 5% of the period (-50 ps) | WNS -10.7 ps, TNS -23.6 ps | b4d388d, run P3 |
+| instances | about 50,000 | 62,832 after placement, `REASSEMBLY_CONTEXTS` = 4 | 5e18d5e, run P4 |
+| placed utilization | 53% | 52.8% | 5e18d5e, run P4 |
+| outline | 4:1 | 355.320 x 88.830 um die, 4.000:1 | 5e18d5e, run P4 |
+| setup at placement, func, SS | within 5% of the period (-50 ps) | WNS -4.8 ps, TNS -21.3 ps | 5e18d5e, run P4 |
 | setup and hold after routing, every mode and corner | 0 ps | not run | |
-| SLVT share | at most 25% | 0% (LVT only so far) | b4d388d, run P3 |
+| SLVT share | at most 25% | 0% (LVT only so far) | 5e18d5e, run P4 |
 | static IR drop at 1.25 times the virus | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 
@@ -48,7 +48,7 @@ constraints for the three modes, and the flow through placement with scan
 flops, chains, the power grid and the designed floorplan.
 
 Open: the mutant figure for all modules (signoff/pending), the instance count
-above the plan's estimate (see run P3), the clock tree of the plan, routing,
+above the plan's estimate (see runs P1 to P4), the clock tree of the plan, routing,
 the power and IR analysis with the bump sources, and every layout check of
 sign-off. The RTL is not frozen yet.
 
