@@ -47,7 +47,8 @@ named cases printed inside them (`case NAME`).
      - Pending inserts keep set, way and entry, and replace the bank word in
        every lookup, reverse lookup, table read and victim choice.
      - protocol model `lookup_pipeline`; `+test=table`, cases
-       `evict_return`, `two_flows_full`, `deferred_insert`, `pending_hit`
+       `evict_return`, `two_flows_full`, `deferred_insert`, `pending_hit`;
+       the table's unit testbench, cases `pending_two`, `reverse_at_insert`
    * - 4
      - The ICMP identifier is in bytes 24 and 25, so a key registered after
        beat 2 maps every ping of a host to one entry, and the ICMP type word

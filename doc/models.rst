@@ -239,6 +239,15 @@ testbench case of `clat_nat_table`. Cycle t is the cycle of the first
        equal A's words, and B must take the blocks only after A's last read
        data.
 
+The unit testbench `tests/table/clat_nat_table_tb.sv` runs the four cases
+on the RTL of `clat_nat_table` at the offsets above, checks every result
+against a reference table and fragment memory of its own, and ends with
+`BENCH PASS`. It is run with `tests/table/run.sh`, which builds it with
+Verilator into `build/table-bench/` and fails on a build error or on any
+other ending. The runs of `reverse_at_insert` share one simulation, each on
+a set of its own. In `free_after_read_data` datagram A is nine words of one
+block, so its last read is requested at once and waits behind the writes.
+
 The fault table below shows that the checks fail when a rule is broken. Each
 row is a copy of a model with one change, run in the build folder.
 
