@@ -271,6 +271,16 @@ bank's pin side, about 14 um wide. The north band holds the LAN-side logic
 register file, counters, BIST controller and the east-edge pins. Macros keep
 a 2 um halo, and the slice channels are held near 60% placement density.
 
+The die, not the core, is the 4:1 outline. A pin margin of 2.16 um
+surrounds the core, whose corner sits on a 2.16 um grid, so that macros on
+that grid are on both the placement grid and the M4 tracks. The macro row is
+symmetric about the spine, which is 24 um wide, and each slice channel is
+14 um between macro edges. At least 28 um is kept at the east end. The north
+and south pins sit on every 8th M5 track and the east pins on every 10th M4
+track. With the synthesized area of this build (9,471 um2 of cells with scan
+flops and 6,180 um2 of macros) the core is 351.000 x 84.510 um and the die
+355.320 x 88.830 um.
+
 Signals are routed on M1 to M7. M8 and M9 carry only the supply.
 
 Clock tree
@@ -330,8 +340,12 @@ Scan flops replace the plain flops on the database after floorplan, because
 the flow's own scan replacement fails on ASAP7, and `DFFHQx4`, which has no
 scan twin, is not used. Eight chains are stitched by location after global
 placement, chain 7 holding the `ctl_clk` domain, and no chain ends on a
-synchronizer's first stage. Clock gates are `ICGx1_ASAP7_75t_L` behind a
-wrapper, with `scan_en` on `SE`. A shift simulation flushes every chain on the
+synchronizer's first stage. Chains 0 to 6 hold 1,915 or 1,916 `clk` flops
+each in horizontal bands, and chain 7 the 443 `ctl_clk` flops. Each chain
+runs out and back, so that both of its ends lie at the east edge. Until the
+chains are stitched every `SI` pin is tied low. Clock gates are
+`ICGx1_ASAP7_75t_L` behind a wrapper, with `scan_en` on `SE`, and synthesis
+gates a register enable from four registers upward. A shift simulation flushes every chain on the
 final netlist, and the memory BIST runs there too.
 
 Size

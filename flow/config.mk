@@ -27,10 +27,13 @@ export ASAP7_USE_VT = LVT
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(CLAT_ROOT)/flow/synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1000
+# Below four registers a gate costs more area than the enable logic it saves.
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
 export CLOCK_GATE_MIN_REGISTERS = 4
 
 # floorplan
+# ORFS initializes from the utilization first, and floorplan.tcl then sets
+# the outline with scan flops.
 export FOOTPRINT_TCL = $(CLAT_ROOT)/flow/floorplan.tcl
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 0.25
@@ -40,6 +43,8 @@ export POST_FLOORPLAN_TCL = $(CLAT_ROOT)/flow/scan_replace.tcl
 export PDN_TCL = $(CLAT_ROOT)/flow/pdn.tcl
 
 # placement
+# Logic gathers at 70% around the spine, while the slice channels are held
+# near 60% by the floorplan.
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(CLAT_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(CLAT_ROOT)/flow/post_place.tcl

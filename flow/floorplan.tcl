@@ -1,6 +1,5 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 
 proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -167,13 +166,15 @@ foreach bank $banks {
 }
 
 # pins
+# A port goes with the first pattern that matches it.
 proc ports {patterns} {
   set names {}
   foreach pattern $patterns {
     set group {}
     foreach bterm [[ord::get_db_block] getBTerms] {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend group [$bterm getName]
+      set name [$bterm getName]
+      if {[string match $pattern $name] && $name ni $names} {
+        lappend group $name
       }
     }
     lappend names {*}[lsort -dictionary $group]

@@ -1,5 +1,4 @@
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # clock domains
 # A clock pin is traced back through clock gates, buffers and inverters to
