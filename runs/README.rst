@@ -3,8 +3,8 @@ Runs
 
 Each run that decided something has a record beside this table. Timing is
 func mode at the slow corner (SS, LVT base) with 5% derates, 30 ps of setup
-uncertainty and placement parasitics, before clock-tree synthesis and timing
-repair. Hold before the tree is not meaningful and is not listed.
+uncertainty and placement parasitics. Runs P1 to P4 stop before the clock
+tree, where hold is not meaningful. Cell area leaves out the macros.
 
 .. list-table::
    :header-rows: 1
@@ -14,6 +14,7 @@ repair. Hold before the tree is not meaningful and is not listed.
      - stage reached
      - WNS (ps)
      - TNS (ps)
+     - hold WNS (ps)
      - overflow
      - DRC
      - instances
@@ -24,6 +25,7 @@ repair. Hold before the tree is not meaningful and is not listed.
      - detailed placement
      - -84.3
      - -5,754
+     - before the tree
      - not routed
      - not routed
      - 67,063
@@ -34,6 +36,7 @@ repair. Hold before the tree is not meaningful and is not listed.
      - detailed placement
      - -54.6
      - -5,802
+     - before the tree
      - not routed
      - not routed
      - 62,867
@@ -44,6 +47,7 @@ repair. Hold before the tree is not meaningful and is not listed.
      - detailed placement
      - -10.7
      - -23.6
+     - before the tree
      - not routed
      - not routed
      - 62,780
@@ -54,8 +58,20 @@ repair. Hold before the tree is not meaningful and is not listed.
      - detailed placement
      - -4.8
      - -21.3
+     - before the tree
      - not routed
      - not routed
      - 62,832
      - 9,624
      - `trial-placement.rst`
+   * - C1
+     - 5e18d5e, P4's database
+     - clock tree, stopped in hold repair (RSZ-0060)
+     - -245.7
+     - -25,604
+     - -375.7
+     - not routed
+     - not routed
+     - not read
+     - not read
+     - `trial-cts.rst`
