@@ -48,9 +48,11 @@ constraints for the three modes, and the flow through placement with scan
 flops, chains, the power grid and the designed floorplan.
 
 Open: the mutant figure for all modules (signoff/pending), the instance count
-above the plan's estimate (see runs P1 to P4), the clock tree of the plan, routing,
-the power and IR analysis with the bump sources, and every layout check of
-sign-off. The RTL is not frozen yet.
+above the plan's estimate even at the smallest accepted `REASSEMBLY_CONTEXTS`
+(see runs P1 to P4), the clock tree of the plan (a trial of the stock tree,
+run C1, shows what it must change), routing, the power and IR analysis with
+the bump sources, the scan shift and four-state reset simulations, and every
+layout check of sign-off. The RTL is not frozen yet.
 
 ## Documents
 
