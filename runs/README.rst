@@ -64,6 +64,17 @@ tree, where hold is not meaningful. Cell area leaves out the macros.
      - 62,832
      - 9,624
      - `trial-placement.rst`
+   * - P5
+     - d6d9112, clean checkout, `make ci`
+     - detailed placement
+     - -19.5
+     - -73.6
+     - before the tree
+     - not routed
+     - not routed
+     - 62,753
+     - 9,466
+     - `trial-placement.rst`
    * - C1
      - 5e18d5e, P4's database
      - clock tree, stopped in hold repair (RSZ-0060)

@@ -1,4 +1,4 @@
-Trial placement, runs P1 to P4
+Trial placement, runs P1 to P5
 ==============================
 
 The three runs took the full RTL through synthesis, floorplan, scan-flop
@@ -131,10 +131,22 @@ In the same run the floorplan check passed its twelve checks, and
 `signoff run --early` passed lock, placement, exceptions, constrained and sdc.
 The whole of `make ci` took 27 minutes.
 
+P5 is `make ci` on a clean checkout of d6d9112, whose only change to the
+flow is that each port joins the first pin group that matches it, with an
+empty HOME and no environment but the tools' paths. The pin order moved, and
+so did the placement: 62,753 instances, 52.7% utilization, -19.5 ps worst
+slack and -73.6 ps total, all in the downstream rebuild's transport sum
+(`u_downstream.u_rebuild.transport_sum[17]` to `[20]`, -19.5 to -10.9 ps)
+and its prepared sum. That is still inside the 5% bound, and P5 is the run
+that the README cites, because it is what the committed files rebuild. The
+spread between P3, P4 and P5 (-10.7, -4.8 and -19.5 ps) comes from small
+changes of the pins and thread count, so the last 20 ps are to be judged
+after the clock tree and repair, not here.
+
 Layout
 ------
 
-`p4-placed.png` shows P4 after detailed placement (`p3-placed.png` is P3), with registers coloured by
+`p5-placed.png` shows P5 after detailed placement (`p3-placed.png` and `p4-placed.png` are P3 and P4), with registers coloured by
 unit (table red, upstream green, downstream orange, register file cyan) and
 other cells grey. The macro row sits on the middle line with the spine between
 banks 3 and 4 and the two beat buffers in it. The placer put most downstream

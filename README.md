@@ -10,7 +10,7 @@ clock, a 500 MHz AXI4-Lite control clock and ten SRAM macros, implemented with
 OpenROAD-flow-scripts and the project's own floorplan, power-grid and scan
 scripts.
 
-![P4 after detailed placement](runs/p4-placed.png)
+![P5 after detailed placement](runs/p5-placed.png)
 
 The block is not signed off. It has been taken through placement; clock tree,
 routing, GDS and the full sign-off run are the next work.
@@ -23,16 +23,16 @@ routing, GDS and the full sign-off run are the next work.
 | downstream throughput (`down_beats_per_cycle`) | 1.0 | 1.0000 | b4d388d, bench `+test=workload` |
 | upstream latency (`up_latency_cycles`) | at most 12 | 9 | b4d388d, bench `+test=latency` |
 | downstream latency (`down_latency_cycles`) | at most 12 | 12 | b4d388d, bench `+test=latency` |
-| testbench runs | all pass | 10 of 10 | b4d388d, `signoff run --only bench` |
-| line and branch coverage | 90% | passed (own Verilator figure 99.0% line, 98.9% branch) | 18ce2b9 and later, `signoff run --only coverage` |
-| mutants, all modules | 26 of 30 | 24 of 30 (open) | b4d388d, `signoff run --only mutants` |
-| mutants, control logic | 14 of 20 | passed | b4d388d, `signoff run --only mutants` |
-| instances | about 50,000 | 62,832 after placement, `REASSEMBLY_CONTEXTS` = 4 | 5e18d5e, run P4 |
-| placed utilization | 53% | 52.8% | 5e18d5e, run P4 |
-| outline | 4:1 | 355.320 x 88.830 um die, 4.000:1 | 5e18d5e, run P4 |
-| setup at placement, func, SS | within 5% of the period (-50 ps) | WNS -4.8 ps, TNS -21.3 ps | 5e18d5e, run P4 |
+| testbench runs | all pass | 10 of 10 | d6d9112, run P5 (`make ci`) |
+| line and branch coverage | 90% | passed | d6d9112, run P5 (`make ci`); own Verilator figure 99.0% line, 98.9% branch at 18ce2b9 |
+| mutants, all modules | 26 of 30 | 24 of 30 (open) | d6d9112, run P5 (`make ci`) |
+| mutants, control logic | 14 of 20 | passed | d6d9112, run P5 (`make ci`) |
+| instances | about 50,000 | 62,753 after placement, `REASSEMBLY_CONTEXTS` = 4 | d6d9112, run P5 |
+| placed utilization | 53% | 52.7% | d6d9112, run P5 |
+| outline | 4:1 | 355.320 x 88.830 um die, 4.000:1 | d6d9112, run P5 |
+| setup at placement, func, SS | within 5% of the period (-50 ps) | WNS -19.5 ps, TNS -73.6 ps | d6d9112, run P5 |
 | setup and hold after routing, every mode and corner | 0 ps | not run | |
-| SLVT share | at most 25% | 0% (LVT only so far) | 5e18d5e, run P4 |
+| SLVT share | at most 25% | 0% (LVT only so far) | d6d9112, run P5 |
 | static IR drop at 1.25 times the virus | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 
@@ -49,7 +49,7 @@ flops, chains, the power grid and the designed floorplan.
 
 Open: the mutant figure for all modules (signoff/pending), the instance count
 above the plan's estimate even at the smallest accepted `REASSEMBLY_CONTEXTS`
-(see runs P1 to P4), the clock tree of the plan (a trial of the stock tree,
+(see runs P1 to P5), the clock tree of the plan (a trial of the stock tree,
 run C1, shows what it must change), routing, the power and IR analysis with
 the bump sources, the scan shift and four-state reset simulations, and every
 layout check of sign-off. The RTL is not frozen yet.
