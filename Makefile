@@ -10,6 +10,7 @@ all: ci
 
 # protocol models, outside CI
 model:
+	command -v rumur >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	model/murphi/run.sh
 
 # reference model and the generated cases
