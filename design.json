@@ -51,13 +51,13 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=stall",
-      "+test=control",
+      "+test=stall +seed=1",
       "+test=table",
-      "+test=reset_core",
-      "+test=reset_ctl",
-      "+test=reset_min",
       "+test=reassembly",
+      "+test=control",
+      "+test=reset_core +seed=2",
+      "+test=reset_ctl",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5",
       "+test=bist"
     ]
   },
