@@ -4,7 +4,7 @@ PLACED = build/flow/results/asap7/clat/base/3_place.odb
 
 include flow/flow.mk
 
-.PHONY: all ci model model-tests cases-check table-bench bench early floorplan-check
+.PHONY: all ci model model-tests cases-check table-bench xcheck bench early floorplan-check
 
 all: ci
 
@@ -26,6 +26,10 @@ cases-check:
 table-bench:
 	tests/table/run.sh
 
+# no control output unknown after reset, in four-state Icarus
+xcheck:
+	tests/xcheck/run.sh
+
 # lock, design and the testbench through sign-off
 bench:
 	signoff run signoff/clat.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
@@ -37,4 +41,4 @@ early: place
 floorplan-check: place
 	openroad -python scripts/check_floorplan.py $(PLACED) flow/config.mk
 
-ci: model-tests cases-check table-bench bench early floorplan-check
+ci: model-tests cases-check table-bench xcheck bench early floorplan-check

@@ -80,7 +80,7 @@ module clat_dn_rebuild (
   endfunction
 
   // carry-save sum of up to eight terms, as a sum and a carry word
-  function automatic logic [41:0] compress(input logic [20:0] terms [8]);
+  function automatic logic [41:0] compress(input logic [7:0][20:0] terms);
     logic [20:0] sum_bits;
     logic [20:0] carry_bits;
     logic [20:0] term;
@@ -96,7 +96,7 @@ module clat_dn_rebuild (
     return {carry_bits, sum_bits};
   endfunction
 
-  function automatic logic [20:0] total(input logic [20:0] terms [8]);
+  function automatic logic [20:0] total(input logic [7:0][20:0] terms);
     logic [41:0] pair;
     pair = compress(terms);
     return pair[41:21] + pair[20:0];
@@ -116,8 +116,8 @@ module clat_dn_rebuild (
   logic [41:0] readout_header_sum;
   logic [41:0] desc_transport_sum;
   logic [41:0] readout_transport_sum;
-  logic [20:0] header_entry_terms [8];
-  logic [20:0] transport_entry_terms [8];
+  logic [7:0][20:0] header_entry_terms;
+  logic [7:0][20:0] transport_entry_terms;
 
   logic        prepared;
   logic        prepared_reassembled;
@@ -197,7 +197,7 @@ module clat_dn_rebuild (
   // IPv4 header words known before the entry, summed for each source before the select
   function automatic logic [41:0] header_base(input logic [1:0] code, input logic [7:0] tc, input logic [15:0] length,
                                               input logic [7:0] hop, input logic [31:0] source);
-    logic [20:0] terms [8];
+    logic [7:0][20:0] terms;
     terms[0] = 21'h8514;
     terms[1] = {13'd0, tc};
     terms[2] = {5'd0, length};
@@ -215,7 +215,7 @@ module clat_dn_rebuild (
                                                  input logic [15:0] port, input logic [31:0] source,
                                                  input logic [15:0] length, input logic reply,
                                                  input logic [15:0] constant);
-    logic [20:0] terms [8];
+    logic [7:0][20:0] terms;
     terms[0] = {5'd0, ~checksum};
     terms[1] = {5'd0, constant};
     terms[2] = {5'd0, ~port};

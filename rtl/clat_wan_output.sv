@@ -54,8 +54,18 @@ module clat_wan_output #(
 
   always_ff @(posedge clk) begin
     if (load) begin
-      {wan_out_tdata, wan_out_tkeep, wan_out_tlast} <= from_skid ? skid[skid_read]
-                                                                : {beat_data, beat_keep, beat_last};
+      {wan_out_tdata, wan_out_tkeep} <= from_skid ? skid[skid_read][72:1]
+                                                 : {beat_data, beat_keep};
+    end
+  end
+
+  // tlast is reset and cleared with tvalid, so that no control output is
+  // unknown after reset
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      wan_out_tlast <= 1'b0;
+    end else if (load) begin
+      wan_out_tlast <= (skid_count != '0 || beat_valid) && (from_skid ? skid[skid_read][0] : beat_last);
     end
   end
 
