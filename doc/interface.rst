@@ -139,7 +139,10 @@ Every stream is AXI4-Stream with 64-bit data. Byte 0 of a packet is
      - clk
      - BIST finished, and any macro failed
 
-Every stream input and output is registered next to its pin. The input
+Every stream input and output is registered next to its pin, and every
+control output (each `tvalid`, `tready` and `tlast`, the AXI4-Lite handshakes,
+`ctl_irq`, `bist_done` and `bist_fail`) is at a known value once the resets
+have acted. The input
 `tkeep` is not used; the packet length comes from the IP header. On an output
 `tkeep` has all bytes set except on the last beat, where it marks exactly the
 bytes of the packet from byte 0 upwards.

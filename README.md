@@ -51,8 +51,9 @@ Open: the mutant figure for all modules (signoff/pending), the instance count
 above the plan's estimate even at the smallest accepted `REASSEMBLY_CONTEXTS`
 (see runs P1 to P5), the clock tree of the plan (a trial of the stock tree,
 run C1, shows what it must change), routing, the power and IR analysis with
-the bump sources, the scan shift and four-state reset simulations, and every
-layout check of sign-off. The RTL is not frozen yet.
+the bump sources, the scan shift simulation, and every
+layout check of sign-off. The four-state reset check runs on the RTL only so
+far, not on the final netlist. The RTL is not frozen yet.
 
 ## Documents
 
@@ -80,7 +81,9 @@ needs the Debian package `rumur`.
     make ci
 
 `.ci/run` calls it. It runs the reference model's unit tests, checks that the
-committed cases equal freshly generated ones, runs
+committed cases equal freshly generated ones, runs the table's unit testbench
+of the protocol models' counterexamples and the four-state Icarus check that
+no control output is unknown after reset, runs
 `signoff run signoff/clat.toml --only lock,design,bench,coverage,mutants`,
 takes the flow through detailed placement, runs `signoff run --early` on the
 placed database, and holds the placed database and the flow settings to the
