@@ -59,14 +59,13 @@ module clat_reasm_pool #(
   end
 
   // lowest free block
-  always_comb begin
-    logic taken;
-    taken = 1'b0;
-    for (int i = 0; i < 64; i++) begin
-      first_free[i] = !block_valid[i] && !taken;
-      taken = taken || !block_valid[i];
-    end
-  end
+  // The lowest set bit is isolated with an increment, which synthesis maps to
+  // a parallel prefix adder. A loop over the blocks was mapped as a 64-stage
+  // ripple and set the worst path into the mask registers.
+  logic [63:0] free_blocks;
+
+  assign free_blocks = ~block_valid;
+  assign first_free = free_blocks & (~free_blocks + 64'd1);
 
   assign found = lookup_match != 64'd0;
   assign any_free = first_free != 64'd0;
