@@ -75,6 +75,28 @@ tree, where hold is not meaningful. Cell area leaves out the macros.
      - 62,753
      - 9,466
      - `trial-placement.rst`
+   * - P6
+     - 52551d0, clean checkout, `make ci`
+     - detailed placement
+     - -102.0
+     - -79,454
+     - before the tree
+     - not routed
+     - not routed
+     - 62,841
+     - 9,623
+     - `trial-placement.rst`
+   * - P7
+     - f4c05a8, clean checkout, `make ci`
+     - detailed placement
+     - -37.6
+     - -5,097
+     - before the tree
+     - not routed
+     - not routed
+     - 63,525
+     - 9,673
+     - `trial-placement.rst`
    * - C1
      - 5e18d5e, P4's database
      - clock tree, stopped in hold repair (RSZ-0060)

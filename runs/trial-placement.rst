@@ -1,4 +1,4 @@
-Trial placement, runs P1 to P5
+Trial placement, runs P1 to P7
 ==============================
 
 The three runs took the full RTL through synthesis, floorplan, scan-flop
@@ -11,7 +11,7 @@ placement. Both were corrected for P3, whose RTL is that of b4d388d. P3's
 floorplan script was the working copy of a few minutes before 9c90cdb, which
 sizes the same core 0.756 um wider. P4 is the CI target `make ci` run on a
 clean checkout of 5e18d5e with 8 threads, so its figures come from committed
-files alone, and it is the run that the README cites.
+files alone.
 
 Size and the reassembly contexts
 --------------------------------
@@ -137,16 +137,42 @@ empty HOME and no environment but the tools' paths. The pin order moved, and
 so did the placement: 62,753 instances, 52.7% utilization, -19.5 ps worst
 slack and -73.6 ps total, all in the downstream rebuild's transport sum
 (`u_downstream.u_rebuild.transport_sum[17]` to `[20]`, -19.5 to -10.9 ps)
-and its prepared sum. That is still inside the 5% bound, and P5 is the run
-that the README cites, because it is what the committed files rebuild. The
+and its prepared sum. That is still inside the 5% bound, and P5 was the run
+that the README cited until P7. The
 spread between P3, P4 and P5 (-10.7, -4.8 and -19.5 ps) comes from small
 changes of the pins and thread count, so the last 20 ps are to be judged
 after the clock tree and repair, not here.
 
+P6 (52551d0) changed no logic of the reassembly pool, only the reset of
+`wan_out_tlast` and the packing of the rebuild's term lists, yet it placed at
+-102.0 ps with -79,454 ps in total. All 200 worst endpoints were the pool's
+mask registers::
+
+   u_downstream.u_reasm.u_pool.mark_word[0]$_DFFE_PP_/QN   64.3
+   ... OR5x1, NOR2x1, OR5x1, OR2x2, OR3x1, OR2x2 ...
+   u_downstream.u_reasm.u_pool.mask[1][37]$_DFFE_PP_/D   1035.4   slack -102.0
+
+The loop that finds the lowest free block had been mapped as a 64-stage
+ripple in front of the mask selects, and how short that ripple came out
+depended on how ABC happened to map the netlist, which shifts when any other
+part of the RTL changes. In f4c05a8 the lowest free block is isolated with an
+increment of the free vector, which the flow maps to a parallel prefix adder.
+P7, `make ci` on a clean checkout of f4c05a8, placed at -37.6 ps worst and
+-5,097 ps total, inside the 5% bound, with 63,525 instances and 52.9%
+utilization. Its worst endpoints are the downstream slot and credit counters
+and, in number, still the pool (185 of the 200 worst)::
+
+   u_downstream.slots[3]$_SDFF_PP1_/D     934.40  971.96  -37.56 (VIOLATED)
+   u_downstream.credits[2]$_SDFF_PP0_/D   946.78  982.56  -35.78 (VIOLATED)
+
+The pool's mask and block-valid paths are therefore the first RTL work
+before freeze: a registered lowest-free block and a mask update that does not
+wait for the block match.
+
 Layout
 ------
 
-`p5-placed.png` shows P5 after detailed placement (`p3-placed.png` and `p4-placed.png` are P3 and P4), with registers coloured by
+`p7-placed.png` shows P7 after detailed placement (`p5-placed.png` is P5), with registers coloured by
 unit (table red, upstream green, downstream orange, register file cyan) and
 other cells grey. The macro row sits on the middle line with the spine between
 banks 3 and 4 and the two beat buffers in it. The placer put most downstream

@@ -10,7 +10,7 @@ clock, a 500 MHz AXI4-Lite control clock and ten SRAM macros, implemented with
 OpenROAD-flow-scripts and the project's own floorplan, power-grid and scan
 scripts.
 
-![P5 after detailed placement](runs/p5-placed.png)
+![P7 after detailed placement](runs/p7-placed.png)
 
 The block is not signed off. It has been taken through placement; clock tree,
 routing, GDS and the full sign-off run are the next work.
@@ -19,20 +19,20 @@ routing, GDS and the full sign-off run are the next work.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| upstream throughput (`up_beats_per_cycle`) | 1.0 | 1.0000 | b4d388d, bench `+test=workload` |
-| downstream throughput (`down_beats_per_cycle`) | 1.0 | 1.0000 | b4d388d, bench `+test=workload` |
-| upstream latency (`up_latency_cycles`) | at most 12 | 9 | b4d388d, bench `+test=latency` |
-| downstream latency (`down_latency_cycles`) | at most 12 | 12 | b4d388d, bench `+test=latency` |
-| testbench runs | all pass | 10 of 10 | d6d9112, run P5 (`make ci`) |
-| line and branch coverage | 90% | passed | d6d9112, run P5 (`make ci`); own Verilator figure 99.0% line, 98.9% branch at 18ce2b9 |
-| mutants, all modules | 26 of 30 | 24 of 30 (open) | d6d9112, run P5 (`make ci`) |
-| mutants, control logic | 14 of 20 | passed | d6d9112, run P5 (`make ci`) |
-| instances | about 50,000 | 62,753 after placement, `REASSEMBLY_CONTEXTS` = 4 | d6d9112, run P5 |
-| placed utilization | 53% | 52.7% | d6d9112, run P5 |
-| outline | 4:1 | 355.320 x 88.830 um die, 4.000:1 | d6d9112, run P5 |
-| setup at placement, func, SS | within 5% of the period (-50 ps) | WNS -19.5 ps, TNS -73.6 ps | d6d9112, run P5 |
+| upstream throughput (`up_beats_per_cycle`) | 1.0 | 1.0000 | f4c05a8, bench `+test=workload` in run P7 |
+| downstream throughput (`down_beats_per_cycle`) | 1.0 | 1.0000 | f4c05a8, bench `+test=workload` in run P7 |
+| upstream latency (`up_latency_cycles`) | at most 12 | 9 | f4c05a8, bench `+test=latency` in run P7 |
+| downstream latency (`down_latency_cycles`) | at most 12 | 12 | f4c05a8, bench `+test=latency` in run P7 |
+| testbench runs | all pass | 10 of 10 | f4c05a8, run P7 (`make ci`) |
+| line and branch coverage | 90% | passed | f4c05a8, run P7 (`make ci`); own Verilator figure 99.0% line, 98.9% branch at 18ce2b9 |
+| mutants, all modules | 26 of 30 | 24 of 30 (open) | f4c05a8, run P7 (`make ci`) |
+| mutants, control logic | 14 of 20 | passed | f4c05a8, run P7 (`make ci`) |
+| instances | about 50,000 | 63,525 after placement, `REASSEMBLY_CONTEXTS` = 4 | f4c05a8, run P7 |
+| placed utilization | 53% | 52.9% | f4c05a8, run P7 |
+| outline | 4:1 | 355.320 x 88.830 um die, 4.000:1 | f4c05a8, run P7 |
+| setup at placement, func, SS | within 5% of the period (-50 ps) | WNS -37.6 ps, TNS -5,097 ps | f4c05a8, run P7 |
 | setup and hold after routing, every mode and corner | 0 ps | not run | |
-| SLVT share | at most 25% | 0% (LVT only so far) | d6d9112, run P5 |
+| SLVT share | at most 25% | 0% (LVT only so far) | f4c05a8, run P7 |
 | static IR drop at 1.25 times the virus | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 
@@ -49,7 +49,7 @@ flops, chains, the power grid and the designed floorplan.
 
 Open: the mutant figure for all modules (signoff/pending), the instance count
 above the plan's estimate even at the smallest accepted `REASSEMBLY_CONTEXTS`
-(see runs P1 to P5), the clock tree of the plan (a trial of the stock tree,
+(see runs P1 to P7), the clock tree of the plan (a trial of the stock tree,
 run C1, shows what it must change), routing, the power and IR analysis with
 the bump sources, the scan shift simulation, and every
 layout check of sign-off. The four-state reset check runs on the RTL only so
