@@ -68,7 +68,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port delays count from the mean clock arrival at the registers, which
-# these helpers find once the tree is built (plain -clock before it).
+# these procedures find once the tree is built (plain -clock before it).
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set control_clock [at_mean_arrival ctl_clk]

@@ -538,7 +538,7 @@ class Run:
                 handle.write(f"{(value << 8) | kind:x}\n")
         return path
 
-    # helpers for runs
+    # run building blocks
 
     def start(self, config):
         self.configure(config)
