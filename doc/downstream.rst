@@ -178,21 +178,21 @@ beats, one datagram of 64 to 256 bytes in two to four fragments.
 The read-out is not the limit. The bank budget gives every bank one
 fragment read in 8 cycles, which is one word a cycle over the eight banks,
 and the read-out fills its eight-word queue while the datagram waits for its
-turn. The workload run shows at most 2 cycles a datagram in which the rebuild
-waits for a word, so H is taken as 37.
+turn. The workload run shows 1 to 3 cycles a datagram in which the rebuild
+waits for a word, so H is taken as 38.
 
 Without a backlog ahead of the read-out, a direct packet that arrived more
 than 11 cycles before it started has already started too. The packets that
-hold a credit when the read-out ends are then those whose first beats fall
-in the last H + 11 = 48 cycles, which is 8 packets at one first beat every 6
-cycles. A slot is held 2 cycles longer, which can make it 9. The input
-decides one cycle ahead and counts the claim of a first beat held in the
-input register, so one more credit and one more slot must be free for the
-next packet to be accepted. That gives 9 credits and 10 slots. Both are set
-to 10, and the spare credit covers a read-out held up to 6 cycles longer
-than H. Direct packets need at most 4 output cycles for every 6 input
-cycles, so the backlog drains before the next datagram, which is at least
-110 direct beats behind.
+hold a credit when the read-out ends are then those whose first beats fall in
+the last H + 11 = 49 cycles, which is at most 9 packets at one first beat
+every 6 cycles. A slot is held 2 cycles longer, 51 cycles, which is still 9
+packets. The input decides one cycle ahead and counts the claim of a first
+beat held in the input register, so one more credit and one more slot must be
+free for the next packet to be accepted. That gives 10 credits and 10 slots,
+and both are set to 10. They also hold for a read-out up to 5 cycles longer
+than H (credits) and 3 cycles longer (slots). Direct packets need at most 4
+output cycles for every 6 input cycles, so the backlog drains before the next
+datagram, which is at least 110 direct beats behind.
 
 The beat buffer is not the limit either. A direct packet writes only its
 beats from 5 on (one word for a minimum-size packet), and fragment words
@@ -208,13 +208,13 @@ Measured on the top-level testbench workload run:
      - fewest free slots
      - fewest free credits
    * - 8 and 4
-     - 0.9303
+     - 0.9253
      - 3
      - 0
    * - 10 and 10
      - 1.0000
      - 2
-     - 3
+     - 2
 
 Each extra credit adds a 51-bit result queue entry and each extra slot a
 106-bit descriptor queue entry, which together cost about 550 flops. The
@@ -282,8 +282,12 @@ The read-out takes completed contexts in order. The port, ICMP, UDP and TCP
 length checks are made first, and a failing datagram is freed with its event.
 Otherwise the read-out requests the reverse lookup, offers its descriptor to
 the rebuild and reads words 0 upwards, no faster than its eight-word queue
-can take the returned data. The context and its blocks are freed once every
-word has returned and the rebuild has taken the descriptor.
+can take the returned data. A word arrives on `frag_read_data` 5 cycles after
+its read request at the earliest and is counted against the queue from the
+request until the rebuild takes it, which is 6 cycles at the least. The queue
+therefore never overflows, and its 8 entries keep one read a cycle going
+through 2 cycles of port wait. The context and its blocks are freed once
+every word has returned and the rebuild has taken the descriptor.
 
 A counter gives a tick every `REASM_TICK` + 1 cycles, and each open context
 counts ticks from its allocation, saturating at 255. The counter restarts at

@@ -44,7 +44,8 @@ except the match and valid bits of the one-cycle lookup.
    * - `fragment_data`, `fragment_available`, `fragment_pop`
      - both
      - 64, 1, 1
-     - head of the slice's return queue, and the core's combinational pop
+     - word taken in the previous cycle, read from its return queue slot, a
+       word waiting in the return queue, and the core's combinational pop
    * - `clear_active`, `queues_empty`
      - to core
      - 1, 1
@@ -210,13 +211,20 @@ gives the words behind it the same time to arrive. That is at most 13 cycles,
 under the 16 cycles in which a read stream of one word per cycle sends two
 words to a bank, so 2 credits keep the read stream from stalling.
 
-Fragment read data returns in request order. The core keeps the bank number
-of every accepted read in an order queue of 16 entries (two credits for each
-of the eight banks) and takes a word only from the slice at its head, one word
-a cycle, into `frag_read_data`. Fragment words reach the core on wires of
-their own, apart from the entries, because a word that had to wait for an
-entry read would lose a cycle that a stream of one word per cycle never
-regains.
+Fragment read data returns in request order. The core keeps the bank number of
+every accepted read in an order queue of 16 entries (two credits for each of
+the eight banks) and takes a word only from the slice at its head, one word a
+cycle. In the next cycle the slice drives the word from the return queue slot
+that it was taken from, and the core ORs the words of the eight slices, each
+masked by its bit of a registered copy of `fragment_pop`, into
+`frag_read_data`. This keeps the order queue and the 64-bit selection along
+the strip out of one cycle. A full return queue is never written, so the slot
+is not refilled in the cycle of the take and still holds the word in the next
+one. The credit of the word is returned by the take. `frag_read_data_valid` is
+high two cycles after the take, so a word arrives 5 cycles after its request
+at the earliest. Fragment words reach the core on wires of their own, apart
+from the entries, because a word that had to wait for an entry read would lose
+a cycle that a stream of one word per cycle never regains.
 
 Table clear
 -----------
@@ -257,12 +265,12 @@ State
    * - reverse pipeline with its pending entry
      - core
      - 4 stages
-   * - order queue
+   * - order queue, return select
      - core
-     - 16 x 3 bits
-   * - write queue, read queue, return queue
+     - 16 x 3 bits, 8 bits
+   * - write queue, read queue, return queue, taken slot
      - each slice
-     - 2 x 71, 2 x 7, 2 x 64 bits
+     - 2 x 71, 2 x 7, 2 x 64, 1 bits
    * - read register, table read, clear counter
      - each slice
      - 51, 8, 8 bits
@@ -276,7 +284,7 @@ The RTL asserts these preconditions of its neighbours and its own invariants:
   being cleared.
 - `clear_start` only with no pending insert.
 - No fragment write or read for a bank whose ready bit is low, and no overflow
-  of the order queue or the pending queue.
+  of the order queue, a return queue or the pending queue.
 - No reverse read or insert sent to a slice in a cycle of a forward lookup,
   and no reverse read and insert to one slice together.
 - The data of a reverse lookup is in the slice's read register when the core
@@ -299,5 +307,8 @@ These points are not fixed by the specification and are made here:
 - Each slice returns up to 2 fragment words through a return queue, instead of
   holding one word in a read register, and its read credits count the words
   held there.
+- A taken fragment word is sent to the core from its return queue slot in the
+  next cycle, instead of from a 64-bit output register in each slice, which
+  would add 512 flops to the slice channels.
 - The victim pointers are also reset by `core_reset`, so no lookup after a
   reset sees an unknown pointer.

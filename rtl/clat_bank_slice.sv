@@ -78,6 +78,7 @@ module clat_bank_slice #(
   logic [READ_POINTER-1:0]  return_head;
   logic [READ_POINTER-1:0]  return_tail;
   logic [READ_POINTER:0]    return_count;
+  logic [READ_POINTER-1:0]  taken_slot;
 
   // table read and clear
   logic        table_pending;
@@ -310,10 +311,19 @@ module clat_bank_slice #(
     end
   end
 
+  // the taken word is sent from its slot in the next cycle, because the core's select
+  // and a 64-bit wire along the strip do not fit in one cycle. a full return queue is
+  // never written, so the slot cannot be refilled in the cycle of the take
+  always_ff @(posedge clk) begin
+    if (fragment_pop) begin
+      taken_slot <= return_head;
+    end
+  end
+
   // entries and fragment words go to the lookup core on separate wires, because a
   // fragment word that waits for an entry read loses a cycle that the stream never regains
   assign entry_data = read_register;
-  assign fragment_data = return_queue[return_head];
+  assign fragment_data = return_queue[taken_slot];
   assign fragment_available = (return_count != 0);
   assign queues_empty = (write_count == 0) && (outstanding == 0) && !table_pending;
 
@@ -323,6 +333,7 @@ module clat_bank_slice #(
       assert (!(write_push && !frag_write_ready));
       assert (!(read_push && !frag_read_ready));
       assert (!(fragment_pop && !fragment_available));
+      assert (!(fragment_read && (return_count == (READ_POINTER+1)'(READ_DEPTH))));
       assert (!(fwd_request && (rev_command || insert_command)));
       assert (!(rev_command && insert_command));
       assert (!(table_command && table_pending));

@@ -122,6 +122,8 @@ module clat_lookup_core #(
   logic [ORDER_POINTER:0]     order_count;
   logic [2:0]                 order_bank;
   logic                       order_pop;
+  logic [7:0]                 return_select;
+  logic [63:0]                return_word;
 
   logic [6:0]                 clear_count;
   logic                       pending_empty;
@@ -331,6 +333,7 @@ module clat_lookup_core #(
       order_head <= '0;
       order_tail <= '0;
       order_count <= '0;
+      return_select <= 8'd0;
       frag_read_data_valid <= 1'b0;
     end else begin
       if (frag_read_valid) begin
@@ -340,13 +343,22 @@ module clat_lookup_core #(
         order_head <= order_head + 1'b1;
       end
       order_count <= order_count + (ORDER_POINTER+1)'(frag_read_valid) - (ORDER_POINTER+1)'(order_pop);
-      frag_read_data_valid <= order_pop;
+      return_select <= fragment_pop;
+      frag_read_data_valid <= (return_select != 8'd0);
+    end
+  end
+
+  // the taken word arrives from its slice one cycle after the pop
+  always_comb begin
+    return_word = 64'd0;
+    for (int b = 0; b < 8; b++) begin
+      return_word = return_word | (slice_fragment_data[b] & {64{return_select[b]}});
     end
   end
 
   always_ff @(posedge clk) begin
-    if (order_pop) begin
-      frag_read_data <= slice_fragment_data[order_bank];
+    if (return_select != 8'd0) begin
+      frag_read_data <= return_word;
     end
   end
 
@@ -373,7 +385,7 @@ module clat_lookup_core #(
       idle <= !fwd_valid && !lookup_valid && !compare_valid && pending_empty
            && !rev_accept && !rev_hold && (rev_command == 8'd0) && !rev_read_valid && !rev_data_valid && !rev_return_valid
            && !table_accept && !table_busy
-           && !frag_write_valid && !frag_read_valid && (order_count == 0) && (slice_queues_empty == 8'hff)
+           && !frag_write_valid && !frag_read_valid && (order_count == 0) && (return_select == 8'd0) && (slice_queues_empty == 8'hff)
            && !clear_start && (slice_clear_active == 8'd0);
     end
   end
