@@ -58,7 +58,9 @@
       "+test=reset_core +seed=2",
       "+test=reset_ctl",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=bist"
+      "+test=bist",
+      "+test=bist_fault +stuck_ram=g_slice[4] +stuck_regfile=u_upstream",
+      "+test=stress"
     ]
   },
   "spec": "doc/specification.rst",

@@ -210,6 +210,11 @@ module clat_tb;
   bit          latency_on;
   longint      latency_worst [2];
   int          latency_count [2];
+  int          access_probes = 0;
+  longint      macro_accesses [10];
+  longint      macro_seen [10];
+  longint      window_accesses [10];
+  longint      window_cycles;
 
   int          errors;
   string       first_error;
@@ -561,6 +566,20 @@ module clat_tb;
       measure_left--;
       if (measure_left <= 0)
         measuring = 1'b0;
+    end
+  end
+
+  // macro accesses in the throughput window
+  // The access probes, which only the activity build binds to the macros,
+  // count on the macro clock edges, so the counts are taken at the falling
+  // edge, when every access of the cycle has been counted.
+  always @(negedge clk) begin
+    if (measuring)
+      window_cycles++;
+    for (int n = 0; n < 10; n++) begin
+      if (measuring)
+        window_accesses[n] += macro_accesses[n] - macro_seen[n];
+      macro_seen[n] = macro_accesses[n];
     end
   end
 
@@ -923,6 +942,10 @@ module clat_tb;
     join_none
   endtask
 
+  function automatic string per_cycle(longint count, longint cycles);
+    return $sformatf("%0d.%04d", count / cycles, (count % cycles) * 10000 / cycles);
+  endfunction
+
   function automatic string case_text(logic [119:0] text);
     string result;
     result = "";
@@ -986,12 +1009,21 @@ module clat_tb;
           measure_up = 0;
           measure_down = 0;
           measure_left = longint'(a);
+          window_cycles = 0;
+          for (int n = 0; n < 10; n++)
+            window_accesses[n] = 0;
           measuring = 1'b1;
           wait (!measuring);
           $display("FIGURE up_beats_per_cycle %0d.%04d", measure_up / measure_cycles,
                    (measure_up % measure_cycles) * 10000 / measure_cycles);
           $display("FIGURE down_beats_per_cycle %0d.%04d", measure_down / measure_cycles,
                    (measure_down % measure_cycles) * 10000 / measure_cycles);
+          if (access_probes != 0) begin
+            for (int n = 0; n < 8; n++)
+              $display("FIGURE bank%0d_occupancy %s", n, per_cycle(window_accesses[n], window_cycles));
+            $display("FIGURE up_buffer_accesses_per_cycle %s", per_cycle(window_accesses[8], window_cycles));
+            $display("FIGURE down_buffer_accesses_per_cycle %s", per_cycle(window_accesses[9], window_cycles));
+          end
         end
         OP_LATENCY: latency_on = a[0];
         OP_READ_ASYNC, OP_WRITE_ASYNC: run_async(opcode, a[11:0], b, c, int'(d));
@@ -1148,6 +1180,12 @@ module clat_tb;
     measure_up = 0;
     measure_down = 0;
     latency_on = 1'b0;
+    window_cycles = 0;
+    for (int n = 0; n < 10; n++) begin
+      macro_accesses[n] = 0;
+      macro_seen[n] = 0;
+      window_accesses[n] = 0;
+    end
     errors = 0;
     first_error = "";
     current_step = "start";

@@ -1870,6 +1870,103 @@ def bist_run(seed=31):
     return run
 
 
+# The run's plusargs give bank 4 a read bit stuck at 1 and the upstream beat
+# buffer one stuck at 0, so the test must fail for those two macros alone.
+BIST_FAULTY = (1 << 4) | (1 << 8)
+
+
+def bist_fault_run(seed=37):
+    run = Run("bist_fault", seed, 200000)
+    rng = run.rng
+    run.start(base_config(rng))
+
+    def wait_failed():
+        run.op(OP_WAIT_PIN, 1, 30000)
+        run.op(OP_PINS, 1, 1, 0, 3)
+        run.poll(IRQ_STATUS, 2, 2, 30000)
+        run.read(BIST_RESULT, 0x10000 | BIST_FAULTY, 0x103FF)
+        run.read(STATUS, BIST_DONE | BIST_FAIL, BIST_DONE | BIST_FAIL | BIST_BUSY)
+        run.poll(STATUS, RUNNING, RUNNING | CLEARING)
+        run.model.bist()
+
+    run.case("fault_register")
+    run.write(IRQ_STATUS, 7)
+    run.write(CONTROL, 3)
+    wait_failed()
+
+    # a second start clears the results, which the pins show until the end
+    run.case("fault_pin")
+    run.write(IRQ_STATUS, 7)
+    run.op(OP_BIST_PIN, 4)
+    run.op(OP_WAIT_PIN, 0, 2000)
+    run.op(OP_PINS, 0, 0, 0, 3)
+    run.read(BIST_RESULT, 0, 0x103FF)
+    wait_failed()
+    run.end()
+    return run
+
+
+def stress_run(seed=41):
+    run = Run("stress", seed, 1500000)
+    rng = run.rng
+    idents = iter(rng.sample(range(1 << 32), 4096))
+
+    # the downstream checksum takes both prefixes out as one constant, so
+    # random prefixes reach carries that the fixed ones never set
+    run.case("prefixes")
+    for n in range(16):
+        config = base_config(rng)
+        config.src_prefix = rng.randbytes(12)
+        config.dst_prefix = rng.randbytes(12)
+        if n:
+            run.disable()
+        run.start(config)
+        indices = run.establish(run.distinct_flows(3, protocols=(1, 6, 17)))
+        for index in indices:
+            protocol = CODE_PROTO[run.model.entry(index).code]
+            run.down_entry(index, icmp_type=129)
+            length = rng.choice((20, 100, 300)) if protocol == 6 else rng.choice((8, 50, 300))
+            run.down_entry(index, length=length)
+        run.settle()
+
+    # tlast long before the end given by the header, with wan_out stopped,
+    # so the zero beats fill the beat buffer
+    run.case("pad_full")
+    udp_flows = run.distinct_flows(4, protocols=(17,))
+    run.establish(udp_flows)
+    for beats in (5, 6, 9, 40):
+        run.sink(0, SINK_STALLED)
+        run.up_flow(rng.choice(udp_flows), length=1500, beats=beats)
+        run.up_flow(rng.choice(udp_flows), length=28)
+        run.release()
+        run.wait(400)
+        run.sink(0, SINK_READY)
+        run.settle()
+
+    # lan_out slow, so direct packets hold every lookup credit when a
+    # datagram completes
+    run.case("credits")
+    targets = run.establish(run.distinct_flows(8, protocols=(17,)))
+    for rate in (0, 8, 16, 24, 40, 0, 8, 16):
+        if rate:
+            run.sink(1, SINK_RANDOM, rate)
+        else:
+            run.sink(1, SINK_STALLED)
+        for n in range(36):
+            if n % 12 == 5:
+                datagram = run.datagram(rng.choice(targets), rng.choice((24, 48, 64)))
+                words = -(-len(datagram[0]) // 8)
+                run.send_fragments(datagram, next(idents), split_words(rng, words, 2))
+            else:
+                run.down_entry(rng.choice(targets), length=8)
+        run.release()
+        run.wait(1000)
+        run.sink(1, SINK_READY)
+        run.settle()
+    run.end()
+    return run
+
+
 RUNS = {
     "workload": (workload_run, "+test=workload"),
     "latency": (latency_run, "+test=latency"),
@@ -1881,6 +1978,8 @@ RUNS = {
     "reset_ctl": (reset_ctl_run, "+test=reset_ctl"),
     "reset_min": (reset_min_run, "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5"),
     "bist": (bist_run, "+test=bist"),
+    "bist_fault": (bist_fault_run, "+test=bist_fault +stuck_ram=g_slice[4] +stuck_regfile=u_upstream"),
+    "stress": (stress_run, "+test=stress"),
 }
 
 
