@@ -25,6 +25,9 @@ run() {
   fi
 }
 
+# the views that the rebuilt check compares with the committed ones
+run views make --no-print-directory handoff HANDOFF_PARTS=views
+
 # the sign-off command, every check in every mode
 status=0
 signoff run signoff/clat.toml -j "${SIGNOFF_JOBS:-8}" --out build/signoff/clat 2>&1 | tee "$out/signoff.log" || status=$?
@@ -43,6 +46,9 @@ run xcheck tests/xcheck/run.sh
 run cells openroad -python scripts/check_cells.py "$results/6_final.odb"
 run clock env ODB="$results/6_final.odb" SPEF="$results/6_final.spef" \
   openroad -no_init -exit scripts/check_clock.tcl
+
+# every hand-off view, the activity, power and drop from the sign-off's outputs
+run handoff make --no-print-directory handoff
 
 echo "== summary"
 cat "$summary"

@@ -107,12 +107,40 @@ what = "constant_output"
 names = ["wan_out_tkeep[0]"]
 reason = "byte 0 of every beat belongs to the packet, and the upstream output holds its tkeep bit high"
 
+# constant registers
+# These registers have no reset and only ever load 1: the valid bit of an
+# entry that the pending inserts hold, its copies on the reverse and table
+# read paths, and byte 0's keep bit in the WAN output skid buffer. Synthesis
+# replaces each by its constant, which the random runs then confirm.
+[[retimed]]
+registers = [
+  "u_table.u_core.u_pending.slot_entry[*][50]",
+  "u_table.g_slice[0].u_slice.insert_entry[50]",
+  "u_table.u_core.rev_hold_entry[50]",
+  "u_table.u_core.rev_read_entry[50]",
+  "u_table.u_core.rev_data_entry[50]",
+  "u_table.u_core.rev_return_entry[50]",
+  "u_table.u_core.table_snapshot_entry[50]",
+  "u_upstream.u_wan_output.skid[*][1]",
+  "wan_out_tkeep[0]",
+]
+reason = "registers that have no reset and load only the constant 1 are replaced by that constant in synthesis"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched on the placed database"
+
+# hand-off views, written by make handoff
+[[rebuilt]]
+committed = "views/clat.lef"
+built = "build/handoff/clat.lef"
+
+[[rebuilt]]
+committed = "views/clat_*.lib"
+built = "build/handoff/clat_*.lib"
 
 [power]
 workload = "test=workload"

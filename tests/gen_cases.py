@@ -8,7 +8,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from clat_model import (  # noqa: E402
-    COUNTERS, PORT_RANGE, REASSEMBLY_CONTEXTS, TABLE_SETS, Clat, Config, be16, counter_address,
+    COUNTERS, DATAGRAM_LIMIT, PORT_RANGE, REASSEMBLY_CONTEXTS, TABLE_SETS, Clat, Config, be16, counter_address,
     hash_set, header_checksum, ones_sum, put16,
 )
 
@@ -857,43 +857,58 @@ def workload_run(seed=3):
     targets = []
     for chosen in sorted(protected):
         for _ in range(8):
-            flow = run.flow(rng.choice((1, 6, 17)), sets={chosen}, taken=taken)
+            flow = run.flow(rng.choice((1, 17)), sets={chosen}, taken=taken)
             targets.append(run.up_flow(flow).index)
     run.settle()
 
+    # downstream virus
+    # Each 2,048-byte datagram comes in two fragments, the first filling a
+    # 1,500-byte packet, and is followed by two minimum-size direct packets.
+    # The fragment writer needs about 24 cycles beyond the 256 words of a
+    # datagram, which the fragment headers and the direct packets give, and a
+    # fifth direct packet would wait for the read-out while holding the head
+    # of the downstream beat buffer.
     run.case("virus")
-    others = set(range(TABLE_SETS)) - protected
-    for _ in range(760):
-        protocol = rng.choice((1, 6, 17))
-        flow = run.flow(protocol, sets=others, taken=taken)
-        run.up_flow(flow, icmp_type=8)
-
+    pieces = [(0, 181, 1), (181, 75, 0)]
     wan_beats = 0
-    since_datagram = 0
-    ident = 0x1000
-    while wan_beats < 4800:
-        if since_datagram > 110:
-            index = rng.choice(targets)
-            length = rng.choice((64, 128, 192, 256))
-            datagram = run.datagram(index, length)
-            words = -(-length // 8)
-            pieces = split_words(rng, words, rng.choice((2, 3, 4)))
-            results = run.send_fragments(datagram, ident, pieces)
-            assert results[-1].reassembled or "DN_REASM_DONE" in results[-1].counts
-            ident += 1
-            wan_beats += sum(6 + count for _, count, _ in pieces)
-            since_datagram = 0
-        else:
-            index = rng.choice(targets)
-            protocol = CODE_PROTO[run.model.entry(index).code]
-            run.down_entry(index, icmp_type=129)
-            beats = 8 if protocol == 6 else 6
-            wan_beats += beats
-            since_datagram += beats
+    ident = rng.getrandbits(32)
+    for _ in range(28):
+        datagram = run.datagram(rng.choice(targets), DATAGRAM_LIMIT)
+        results = run.send_fragments(datagram, ident, pieces)
+        assert results[-1].reassembled
+        wan_beats += sum(6 + count for _, count, _ in pieces)
+        ident = (ident + 0x9E3779B9) & 0xFFFFFFFF
+        for _ in range(2):
+            run.down_entry(rng.choice(targets), icmp_type=129)
+            wan_beats += 6
+
+    # upstream virus
+    # Every packet is a 28-byte datagram of a new flow, so each one misses and
+    # inserts, and every second packet complements the key and the free
+    # header fields of the one before. The upstream runs out just after the
+    # downstream, as wan_out takes 6 beats for each packet.
+    others = set(range(TABLE_SETS)) - protected
+    for _ in range(wan_beats // 12 + 20):
+        while True:
+            protocol = rng.choice((1, 17))
+            source = run.host()
+            port = rng.randrange(1, 0xFFFF)
+            pair = [(protocol, source, port), (protocol, source ^ 0xFFFF, port ^ 0xFFFF)]
+            keys = {({1: 0, 17: 2}[flow[0]], flow[1], flow[2]) for flow in pair}
+            if len(keys) == 2 and not keys & taken and all(run.set_of(flow) in others for flow in pair) \
+                    and source & 0xFFFF != 0xFFFF:
+                break
+        taken |= keys
+        tos = rng.randrange(256)
+        ttl = rng.randrange(1, 255)
+        dest = run.destination()
+        for flip, flow in enumerate(pair):
+            run.up_flow(flow, icmp_type=8, tos=tos ^ (0xFF * flip), ttl=ttl ^ (0xFF * flip),
+                        dest=dest ^ (0xFFFFFF * flip))
 
     run.release()
     run.wait(300)
-    run.op(OP_MEASURE, 3000)
+    run.op(OP_MEASURE, wan_beats - 500)
     run.settle(timeout=400000)
     run.end()
     return run
