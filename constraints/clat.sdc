@@ -37,12 +37,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # test configuration
 if {$mode eq "flow"} {
-  # test_mode, scan_en and bist_start are left free for the flow's repair
+  # test_mode, scan_en and bist_start are left free for the flow's repair.
+  # scan_en is held low in func and bist and changes only under the 10 ns
+  # shift clock, so its paths get the shift period here instead of the core
+  # cycle, and repair does not spend cells on an at-speed scan enable.
+  set_multicycle_path 10 -setup -end -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path 9 -hold -end -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path 5 -setup -end -from [get_ports scan_en] -to [get_clocks ctl_clk]
+  set_multicycle_path 4 -hold -end -from [get_ports scan_en] -to [get_clocks ctl_clk]
 } elseif {$mode eq "shift"} {
   # the tester holds test_mode high for the whole scan load and unload
   set_case_analysis 1 [get_ports test_mode]
-  # scan shift: every scan flop takes SI and every clock gate is open
-  set_case_analysis 1 [get_ports scan_en]
+  # scan_en stays free, so that shift, capture and the scan-enable tree
+  # itself are all timed at the shift clock
 } else {
   # test_mode is tied low by the chip outside scan
   set_case_analysis 0 [get_ports test_mode]

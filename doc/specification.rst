@@ -250,6 +250,135 @@ reverse lookup comes every 6 cycles, 1/6 of one bank's cycles on average. A
 fragment stream writes one word to each bank every 8 cycles and its read-out
 reads one, 0.25. Together that is 0.92 of a bank's cycles.
 
+Power virus
+-----------
+
+The power and IR checks take their activity from the testbench's workload
+run. It is written to load the banks, the key compare and the stream paths as
+heavily as legal traffic can while both directions run at one beat per cycle.
+
+Upstream, every packet is a 28-byte UDP or ICMP echo datagram (4 IPv4 beats,
+6 IPv6 beats) of a new flow, so each one misses and inserts. Every second
+packet carries the complement of the previous packet's source address bits
+15 to 0, port or identifier, destination bits 23 to 0, TOS and TTL, so the key
+registers and the compare inputs change in most bits at every lookup.
+Downstream, each 2,048-byte datagram arrives in two fragments of 181 and 75
+words, the first filling a 1,500-byte packet, and is followed by two
+28-byte direct packets whose reverse lookups hit. Each payload word is the
+complement of the one before with one bit changed. The downstream flows sit
+in sets 0 to 7 and the upstream flows in the other sets, so every outcome is
+independent of the interleaving and is checked against the reference model.
+
+Bank port use of legal traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below gives the most that each source can ask of one bank over a
+sustained run at one beat per cycle in each direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - accesses per cycle of one bank
+     - reason
+   * - forward lookup
+     - 1/6
+     - every lookup reads all eight banks, and a translated packet needs at
+       least 6 beats on `wan_out`
+   * - insert
+     - 1/48
+     - one write for each miss, in the victim way, which rotates through the
+       eight ways of its set
+   * - fragment words
+     - 2 x 256 / (8 x 280) = 0.229
+     - each word is written to bank w mod 8 and read once at read-out, and
+       the writer needs about 24 cycles beyond the 256 words of a 2,048-byte
+       datagram
+   * - reverse lookup
+     - up to 1/6 of one bank, in beats that would otherwise carry fragment
+       words
+     - one read of one bank for each direct packet of at least 6 beats, and
+       one for each datagram
+
+Forward lookups come once in 4 cycles only while the upstream beat buffer
+fills after an idle or dropped period, and the same number of cycles with
+fewer lookups follows, because `wan_out` still sends 6 beats for each packet.
+A dropped packet makes no lookup. The 6 header beats of a fragment carry no
+word, and the fragment writer spends one cycle on each new 16-word block and
+a few on each fragment. Six beats of fragment words give every bank 1.5
+accesses, while a direct packet of 6 beats reads one bank once, so moving
+`wan_in` beats from fragments to direct packets lowers the load of every
+bank, even of one bank that all reverse lookups target.
+
+Over a sustained run, a bank is therefore used in at most
+1/6 + 1/48 + 0.229 = 0.42 of its cycles. An insert burst into one way can add
+up to 1/6 - 1/48 to that bank for as long as one insert reaches every set,
+about 770 cycles, because the victim then moves to the next way. The 0.92 of
+the bank budget adds the largest rate of each source at once (lookups and
+inserts every 4 cycles into one bank, reverse lookups every 6 cycles into one
+bank and fragment words at 0.25). These cannot occur together, because direct
+packets and fragments share `wan_in` and forward lookups fall to one in 6
+cycles once the beat buffer has filled, so 0.92 remains the sizing figure of
+the fragment queues and 0.42 is the load of the virus. Table reads from the
+register file are a diagnostic path and are not part of the virus.
+
+The key compare and way select of each slice run once for each forward
+lookup. The virus makes a forward lookup in every 6 cycles, the sustained
+maximum, and each one is a miss with a victim choice, an insert and the
+pending-insert bypass.
+
+Limits of the virus
+~~~~~~~~~~~~~~~~~~~
+
+The fragment share is set by the fragment writer. Every 2,048-byte datagram
+needs about 280 `wan_in` beats for its 256 words, given by its fragment
+headers and direct packets. With two fragments and one direct packet after
+each datagram, or with no direct packet, `down_beats_per_cycle` falls to
+0.98. Three fragments and one direct packet, or four fragments alone, reach
+the same 256 words in 280 beats.
+
+The number of direct packets is set by the shared LAN output, which a
+2,048-byte datagram holds for 259 cycles of its read-out. A direct packet
+whose reverse lookup is requested after the read-out's waits for the whole
+read-out, and its beat at the head of the downstream beat buffer keeps the
+words of the next fragment from the banks, so `wan_in` stops when the buffer
+is full. Up to four minimum-size direct packets that follow a datagram are
+looked up ahead of its read-out. A fifth waits, and `down_beats_per_cycle`
+falls to 0.98 (0.94 with eight).
+
+The reassembly resources do not limit the virus. A datagram has been read
+out about 310 cycles after its last beat, so at most three of the 4 contexts
+are held (the datagram being read out, the next one completing and the first
+fragment of a third), with fewer than 40 of the 64 blocks. The 2,048-byte
+datagram is the largest accepted and gives the fewest header beats for each
+word. The read-out takes one word a cycle, and the LAN output carries 267 of
+every 280 cycles.
+
+Measured with the probe build (`make activity`), the workload run at a
+1.0 ns clock on the RTL of commit 97186a6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - earlier workload
+     - virus
+   * - `up_beats_per_cycle`, `down_beats_per_cycle`
+     - 1.0000, 1.0000
+     - 1.0000, 1.0000
+   * - bank occupancy, banks 0 to 7
+     - 0.226, 0.239, 0.232, 0.230, 0.216, 0.212, 0.207, 0.208
+     - 0.418, 0.419, 0.418, 0.416, 0.414, 0.412, 0.410, 0.409
+   * - upstream beat buffer, accesses per cycle
+     - 0.698
+     - 0.667
+   * - downstream beat buffer, accesses per cycle
+     - 0.692
+     - 1.830
+   * - packets checked on `wan_out`, `lan_out` (reassembled)
+     - 824, 551 (31)
+     - 1,410, 84 (28)
+
 Floorplan
 ---------
 
@@ -277,18 +406,14 @@ that grid are on both the placement grid and the M4 tracks. The macro row is
 symmetric about the spine, which is 24 um wide, and each slice channel is
 14 um between macro edges. At least 28 um is kept at the east end. The north
 and south pins sit on every 8th M5 track and the east pins on every 10th M4
-track. With the synthesized area of this build (9,471 um2 of cells with scan
-flops and 6,180 um2 of macros) the core is 351.000 x 84.510 um and the die
-355.320 x 88.830 um.
+track.
 
-The RTL is frozen, and with it the outline: a die of 355.320 x 88.830 um
+The outline was fixed at RTL freeze: a die of 355.320 x 88.830 um
 (31,563.1 um2) around a core of 351.000 x 84.510 um (29,663.0 um2), which
 53% utilization gave with the frozen RTL's synthesized area (9,474 um2 of
-cells with scan flops). The floorplan script still derives the outline from
-the synthesized area, which for the frozen RTL gives exactly these figures,
-and the floorplan check holds it to 4:1 and to 53% within 2 points. Writing
-the figures into the script is open. An RTL change from here on needs a
-reason from a report, a review or a failing test, written in its commit.
+cells with scan flops and 6,180 um2 of macros). The floorplan script holds
+these figures as numbers. An RTL change from here on needs a reason from a
+report, a review or a failing test, written in its commit.
 
 Signals are routed on M1 to M7. M8 and M9 carry only the supply.
 
@@ -298,12 +423,27 @@ Clock tree
 `clk` enters on the north edge at the spine. The flow's tree builder builds
 both trees after placement from clustered sinks. It puts the clock gates on
 one tree and the registers that `clk` reaches directly on another, and
-balances the two with delay buffers at their roots. The plan's trunk along
-the macro row is not drawn by script. Each macro clock pin is driven by the
-clock gate in its wrapper, so the macros hang on the tree of clock gates
-beside the registers of their slices. A macro clock pin is the only load of
-its gate, so the gate is sized from `ICGx1` to `ICGx4` after the tree, which
-takes the pin's slew from about 230 ps to below the limit of the clock pins.
+balances the two with delay buffers at their roots. Leaf clusters are held to
+16 sinks within 30 um, so that no leaf net spans a slice channel. The plan's
+trunk along the macro row is not drawn by script. Each macro clock pin is
+driven by the clock gate in its wrapper, so the macros hang on the tree of
+clock gates beside the registers of their slices. A macro clock pin is the
+only load of its gate, so the gate is sized from `ICGx1` to `ICGx4` after the
+tree, which takes the pin's slew from about 230 ps to below the limit of the
+clock pins.
+
+The macros are clocked 110 ps ahead of the registers' mean arrival. A bank's
+read data is used by the one-cycle lookup, whose path to the hit and way
+registers at the spine holds the bank's access, the compare, a match bit
+along the strip and the way select. A bank's inputs come from the request
+and queue registers of its own slice, so they need little of the cycle.
+In run R2, where the lead came to 103 to 123 ps, the worst path from a bank
+had 27 ps of slack and the worst path into one -2 ps, so a lead near 110 ps
+shares the cycle evenly between the two, and it also covers the hold time of
+the macro inputs. After the tree, a macro whose clock arrives more than
+15 ps before its target gets delay buffers at its gate's clock input. A
+macro cannot be made earlier than the sized gate allows, and on the trial
+tree every macro came within 5 ps of its target without a delay buffer.
 
 `ctl_clk` has its own small tree at the east end. Both clocks come from one
 generator, but the control tree arrives about 95 ps ahead of the core tree,
@@ -312,7 +452,8 @@ Delay buffers at the `ctl_clk` port bring its mean arrival at the registers
 within 12 ps of that of `clk` at the slow corner.
 
 Clock wires are estimated with the M5 and M6 resistance and capacitance
-during the tree step. The trunk and branch nets, which drive only clock
+in every stage, which came closest to the extracted clock arrivals of a
+routed run. The trunk and branch nets, which drive only clock
 buffers, carry double spacing on M5 and M6, and clock nets are routed on M4
 to M7. Double width is not in the width tables of M5 and M6 (0.024 um is
 followed by 0.120 um on M5), and the detailed router left such wires as
@@ -324,12 +465,12 @@ The constraints are read again once the tree is built, so that the
 port delays count from the mean clock arrival, and setup and hold are then
 repaired at the slow and fast corners with a hold margin of 5 ps.
 
-The own clock check holds the tree to two targets at the slow corner, with
+The own clock check holds the tree to three targets at the slow corner, with
 the derates of the constraints: an insertion delay of at most 400 ps at every
 register, which limits the pessimism of the 5% clock derates on a path
-between two branches to about 40 ps, and a skew of at most 100 ps over all
-registers of a clock. Skew at the port registers is judged by the sign-off
-command.
+between two branches to about 40 ps, a skew of at most 100 ps over all
+registers of a clock, and every macro within 30 ps of its 110 ps lead. Skew
+at the port registers is judged by the sign-off command.
 
 Supply
 ------
@@ -371,6 +512,13 @@ uncertainty. SLVT is held under 25% of the cells, and LVT is the base
 flavour. Synthesis maps to LVT alone, and only timing repair after the
 tree swaps cells on failing paths to SLVT.
 
+Before routing, signal wires are estimated at 37.5 ohm and 0.218 fF per um
+of Steiner length, the figures of a routed run's extracted nets over 50 um,
+which include their detours and vias. Global-route estimates read about
+30 ps better than the extracted slack on the endpoints that failed, so the
+repair after global route works to a setup margin of 30 ps, and the routed
+database is repaired once more on extracted parasitics.
+
 Test
 ----
 
@@ -388,10 +536,28 @@ flops on one leaf net follow each other, and the groups follow in the order
 of their mean position in the stitched chain. Neighbours on different
 branches share little of the tree, so the 5% clock derates leave their `SI`
 paths short of hold. On the trial placement the regrouping cut the hold
-buffers from 9,434 to 2,393.
+buffers from 9,434 to 2,393. Some regrouped `SI` nets are long, so the
+design is repaired for slew and capacitance once more before the timing
+repair that follows the tree.
 
 Clock gates are `ICGx1_ASAP7_75t_L` behind a wrapper, with `scan_en` on
-`SE`, and synthesis gates a register enable from four registers upward. A
+`SE`, and synthesis gates a register enable from four registers upward.
+
+`scan_en` reaches about 14,200 `SE` pins from the east edge through a buffer
+tree that is built by location after global placement, in place of the
+buffers that timing-driven placement leaves on the net. The core is divided
+into 32 columns and 4 rows of tiles. Each tile gets leaf buffers
+(`BUFx12f`) of at most 64 loads at their centroid, each column a `BUFx4f`
+over its leaves, each group of eight columns a `BUFx12f`, and a `BUFx16f`
+root sits at the port. Repair after placement then buffers the long group
+nets like any other.
+
+In `shift`, `test_mode` is held at 1 and `scan_en` is left free, so that both
+the shift and the capture paths and the scan-enable tree are timed at the
+10 ns shift clock, with the 40% budget of the test pins. In `func` and `bist`
+`scan_en` is held at 0. The flow's own mode leaves it free too, with a
+multicycle of 10 `clk` (5 `ctl_clk`) cycles from the pin for setup and the
+matching hold, because no sign-off mode lets it change within a core cycle. A
 shift simulation flushes every chain on the final netlist, and the memory
 BIST runs there too.
 

@@ -16,6 +16,9 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
+# parasitic estimates, calibrated against an extracted routed run
+export LAYER_PARASITICS_FILE = $(CLAT_ROOT)/flow/set_rc.tcl
+
 # corners
 # The macros ship one typical view, so both corners read it.
 export CORNER = WC
@@ -53,9 +56,10 @@ export POST_GLOBAL_PLACE_TCL = $(CLAT_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(CLAT_ROOT)/flow/post_place.tcl
 
 # clock tree
-# Repair waits for the SDC to be read again after the tree.
-export PRE_CTS_TCL = $(CLAT_ROOT)/flow/cts_pre.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+# Repair waits for the SDC to be read again after the tree. Leaf clusters
+# are held to 30 um and 16 sinks, so that no leaf net spans a slice.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -sink_clustering_max_diameter 30 -sink_clustering_size 16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CLAT_ROOT)/flow/cts_post.tcl
 # a small hold margin for the difference between estimated and extracted wires
@@ -64,11 +68,11 @@ export SETUP_SLACK_MARGIN = 0
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(CLAT_ROOT)/flow/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CLAT_ROOT)/flow/grt_post.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 export GDS_ALLOW_EMPTY = fake.*
 
 # finishing
-export PRE_FINAL_REPORT_TCL = $(CLAT_ROOT)/flow/final_pre.tcl
 export SKIP_REPORT_METRICS = 1

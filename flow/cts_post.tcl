@@ -4,7 +4,8 @@ source $::env(CLAT_ROOT)/flow/scan_reorder.tcl
 # A macro's clock pin is the only load of its gate, so the tree builder leaves
 # the net alone, and a one-times gate drives the pin's 25 fF at about 230 ps
 # of slew. Those gates are sized up to four times.
-set macro_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set macro_gates {}
+set macro_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -12,12 +13,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   set gated [[$inst findITerm GCLK] getNet]
   foreach iterm [$gated getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
-      $inst swapMaster $macro_gate
-      puts "macro clock gate [$inst getName] sized to ICGx4"
+      $inst swapMaster $macro_gate_master
+      lappend macro_gates $inst [$iterm getInst] [[$iterm getMTerm] getName]
       break
     }
   }
 }
+puts "macro clock gates sized to ICGx4: [expr {[llength $macro_gates] / 3}]"
 
 # port delays
 # The SDC places the port delays at the mean clock arrival once the tree is
@@ -63,6 +65,43 @@ while {$gap > 12.0 && $delay_count < 16} {
 puts "control clock: $delay_count delay buffers, [format %.1f $gap] ps behind the core clock"
 source $::env(CLAT_SDC)
 estimate_parasitics -placement
+
+# macro clock lead
+# The banks are clocked ahead of the registers by the lead that the timing
+# budget gives the one-cycle lookup, which the bank inputs can afford because
+# their request registers sit beside the banks. A macro that arrives earlier
+# than that gets delay buffers at its gate's clock input.
+set macro_lead 110.0
+set macro_tolerance 15.0
+set flop_total 0.0
+set flop_count 0
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set flop_total [expr {$flop_total + [get_property $pin arrival_max_rise]}]
+  incr flop_count
+}
+set macro_target [expr {$flop_total / $flop_count - $macro_lead}]
+puts [format "macro clocks: target arrival %.1f ps, %.0f ps ahead of the register mean" $macro_target $macro_lead]
+foreach {gate macro pin_name} $macro_gates {
+  set clock_pin [get_pins [$macro getName]/$pin_name]
+  set buffers 0
+  set box [$gate getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  while {[get_property $clock_pin arrival_max_rise] < $macro_target - $macro_tolerance && $buffers < 8} {
+    set gate_input [$gate findITerm CLK]
+    regsub -all {[^A-Za-z0-9]+} [$macro getName]_clock_delay_$buffers _ name
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$gate_input getNet] getName] \
+      -load_pins [list [$gate getName]/CLK] -buffer_name $name -net_name $name -location $location
+    incr buffers
+    estimate_parasitics -placement
+  }
+  puts [format "macro clocks: %s at %.1f ps after %d delay buffers" [$macro getName] \
+    [get_property $clock_pin arrival_max_rise] $buffers]
+}
+
+# The regrouped chains have new SI nets, some of them long, which the repair
+# during placement never saw.
+repair_design
 
 # setup and hold at both corners
 repair_timing_helper

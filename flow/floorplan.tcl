@@ -34,26 +34,23 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The die is a 4:1 strip whose core, inside a margin for the pins, holds the
-# cells and macros at the target utilization. The core's lower left corner
-# sits on a 2.16 um grid, a whole number of rows (0.27 um) and of M4 tracks
-# (0.048 um), so that macros on that grid are on the placement grid with
-# their M4 pins on track.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+# The outline was fixed at RTL freeze. The core's lower left corner sits on a
+# 2.16 um grid, a whole number of rows (0.27 um) and of M4 tracks (0.048 um),
+# so that macros on that grid are on the placement grid with their M4 pins on
+# track.
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 set grid 2.16
 set margin $grid
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set die_width [expr {5 * $margin + 2 * sqrt(2.25 * $margin * $margin + $core_area)}]
-set core_height [expr {ceil(($die_width / 4 - 2 * $margin) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set core_width [expr {round((4 * $die_height - 2 * $margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
+set die_width 355.320
+set die_height 88.830
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-# ORFS has already initialized from CORE_UTILIZATION, which counts plain
-# flops, so the outline is set again here with every flop as SDFHx1.
+# ORFS has already initialized from CORE_UTILIZATION, so the outline is set
+# again here.
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
@@ -63,7 +60,7 @@ source $::env(MAKE_TRACKS)
 puts [format "outline: die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um (%.1f um2)" \
   $die_width $die_height [expr {$die_width * $die_height}] \
   $core_width $core_height [expr {$core_width * $core_height}]]
-puts [format "outline: %d flops, %.1f um2 of cells with scan flops, %.1f um2 of macros, %.0f%% utilization" \
+puts [format "outline: %d flops, %.1f um2 of cells with scan flops, %.1f um2 of macros, %.1f%% utilization" \
   $flop_count $cell_area $macro_area [expr {100 * $utilization}]]
 
 # macro row

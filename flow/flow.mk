@@ -26,24 +26,34 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v \
   $(FLOW_ROOT)/flow/pdn.tcl
 FLOW_PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb \
   $(FLOW_ROOT)/flow/config.mk \
+  $(FLOW_ROOT)/flow/set_rc.tcl \
   $(FLOW_ROOT)/flow/scan_stitch.tcl \
+  $(FLOW_ROOT)/flow/scan_enable_tree.tcl \
   $(FLOW_ROOT)/flow/picture.tcl \
   $(FLOW_ROOT)/flow/picture.py
 
 FLOW_CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb \
   $(FLOW_ROOT)/constraints/clat.sdc \
   $(FLOW_ROOT)/flow/config.mk \
-  $(FLOW_ROOT)/flow/cts_pre.tcl \
+  $(FLOW_ROOT)/flow/set_rc.tcl \
   $(FLOW_ROOT)/flow/cts_post.tcl \
   $(FLOW_ROOT)/flow/scan_reorder.tcl
 FLOW_GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb \
   $(FLOW_ROOT)/flow/config.mk \
-  $(FLOW_ROOT)/flow/grt_pre.tcl
+  $(FLOW_ROOT)/flow/set_rc.tcl \
+  $(FLOW_ROOT)/flow/grt_pre.tcl \
+  $(FLOW_ROOT)/flow/grt_post.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb \
   $(FLOW_ROOT)/flow/config.mk
+FLOW_ECO_INPUTS = $(FLOW_RESULTS)/5_3_fillcell.odb \
+  $(FLOW_ROOT)/constraints/clat.sdc \
+  $(FLOW_ROOT)/flow/config.mk \
+  $(FLOW_ROOT)/flow/set_rc.tcl \
+  $(FLOW_ROOT)/flow/eco_extract.tcl \
+  $(FLOW_ROOT)/flow/eco.tcl
 FLOW_FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb \
   $(FLOW_ROOT)/flow/config.mk \
-  $(FLOW_ROOT)/flow/final_pre.tcl
+  $(FLOW_ROOT)/flow/set_rc.tcl
 
 # A digest is rewritten only when the content of its inputs changed, so
 # make sees a new time stamp only then. The settings made here are part of
@@ -54,7 +64,7 @@ define flow_digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place cts grt route final flow_always
+.PHONY: synth floorplan place cts grt route eco final flow_always
 
 flow_always:
 
@@ -106,7 +116,18 @@ $(FLOW_STAMPS)/route: $(FLOW_STAMPS)/route.sha
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(FLOW_STAMPS)/final.sha: $(FLOW_STAMPS)/route flow_always
+# The ECO reads the routed database with its fill cells and writes
+# 5_route.odb in place of the route stage's copy of it, which is what the
+# final stage reads. A new route always repeats the ECO.
+$(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/route flow_always
+	$(call flow_digest,$(FLOW_ECO_INPUTS))
+
+$(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/route
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+$(FLOW_STAMPS)/final.sha: $(FLOW_STAMPS)/eco flow_always
 	$(call flow_digest,$(FLOW_FINAL_INPUTS))
 
 $(FLOW_STAMPS)/final: $(FLOW_STAMPS)/final.sha
@@ -124,4 +145,5 @@ place: $(FLOW_STAMPS)/place
 cts: $(FLOW_STAMPS)/cts
 grt: $(FLOW_STAMPS)/grt
 route: $(FLOW_STAMPS)/route
+eco: $(FLOW_STAMPS)/eco
 final: $(FLOW_STAMPS)/final

@@ -18,3 +18,7 @@ foreach net [$block getNets] {
   }
 }
 puts "clock leaves on the default rule: $leaves"
+
+# Global-route estimates read about 30 ps better than the extracted slack on
+# the endpoints that failed in sign-off, so repair here works to a margin.
+set ::env(SETUP_SLACK_MARGIN) 30

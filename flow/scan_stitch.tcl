@@ -1,3 +1,7 @@
+# The scan-enable tree is built first, while the placement's parasitics still
+# match the netlist. Stitching changes connections directly in the database.
+source $::env(CLAT_ROOT)/flow/scan_enable_tree.tcl
+
 set block [ord::get_db_block]
 
 # clock domains

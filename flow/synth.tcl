@@ -2,8 +2,24 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# arrays as registers
+# Arrays are mapped to one register per word before synth, because its memory
+# pass merges the words of small arrays (queue_data[2][63] came out as
+# queue_data[0][191]) and the registers then lose the RTL's names.
+yosys proc
+flatten
+memory_collect
+memory_map
+
+# per-slice request registers
+# Every slice registers the forward request beside its bank, so that only the
+# match bits of the one-cycle lookup run along the strip. The eight copies
+# hold equal values and would otherwise be merged into one.
+setattr -set keep 1 w:*.u_slice.fwd_request_* %ci1 c:* %i
+
 # generic synthesis, flat
-synth -flatten -top $::env(DESIGN_NAME) -run :fine
+# State machines keep their RTL encoding and register names.
+synth -flatten -nofsm -top $::env(DESIGN_NAME) -run coarse:fine
 synth -top $::env(DESIGN_NAME) -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 json -o $::env(RESULTS_DIR)/mem.json

@@ -1,6 +1,7 @@
 # limits in ps, each overridden by its environment variable
-set limits [dict create insertion 400 skew 100]
-set limit_variables [dict create insertion CLOCK_MAX_INSERTION_PS skew CLOCK_MAX_SKEW_PS]
+set limits [dict create insertion 400 skew 100 macro_lead 110 macro_tolerance 30]
+set limit_variables [dict create insertion CLOCK_MAX_INSERTION_PS skew CLOCK_MAX_SKEW_PS \
+  macro_lead CLOCK_MACRO_LEAD_PS macro_tolerance CLOCK_MACRO_TOLERANCE_PS]
 
 set interfaces {lan wan ctl}
 set results {}
@@ -173,7 +174,10 @@ foreach interface $interfaces {
 }
 
 # clock arrivals
+# Macros are clocked ahead of the registers by a set lead, so they are judged
+# against it and left out of the registers' insertion and skew.
 set rows {}
+set macro_arrivals {}
 set extremes {}
 set found {}
 foreach interface $interfaces {
@@ -189,13 +193,21 @@ foreach clock $clocks {
       if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
         stop "arrivals: $clock does not reach [get_full_name $pin]"
       }
-      dict set arrivals [get_full_name [get_cells -of_objects $pin]] [expr {$arrival - $offset}]
+      set cell [get_cells -of_objects $pin]
+      if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        dict set macro_arrivals $clock [get_full_name $cell] [expr {$arrival - $offset}]
+      } else {
+        dict set arrivals [get_full_name $cell] [expr {$arrival - $offset}]
+      }
     }
   }
   if {[dict size $arrivals] == 0} {
     stop "arrivals: $clock reaches no register"
   }
   lappend rows [list $clock all {*}[statistics [dict values $arrivals]]]
+  if {[dict exists $macro_arrivals $clock]} {
+    lappend rows [list $clock macros {*}[statistics [dict values [dict get $macro_arrivals $clock]]]]
+  }
   set order [lsort -real -stride 2 -index 1 $arrivals]
   dict set extremes $clock [list [lindex $order 0] [lindex $order end-1]]
   foreach interface $interfaces {
@@ -229,6 +241,16 @@ foreach row $rows {
     [format "%.1f ps at the latest of %d registers (%s), at most %s ps" $high $count $latest [dict get $limits insertion]]
   record "skew $clock" [expr {$skew <= [dict get $limits skew]}] \
     [format "%.1f ps from the earliest register (%s) to the latest, at most %s ps" $skew $earliest [dict get $limits skew]]
+}
+dict for {clock macros} $macro_arrivals {
+  set mean [lindex [lsearch -inline -index 1 [lsearch -all -inline -index 0 $rows $clock] all] 4]
+  set target [expr {$mean - [dict get $limits macro_lead]}]
+  set tolerance [dict get $limits macro_tolerance]
+  dict for {macro arrival} $macros {
+    record "macro lead $macro" [expr {abs($arrival - $target) <= $tolerance}] \
+      [format "%.1f ps, %.1f ps ahead of the register mean of %s, target %s +/- %s ps" \
+        $arrival [expr {$mean - $arrival}] $clock [dict get $limits macro_lead] $tolerance]
+  }
 }
 dict for {interface count} $found {
   if {$count == 0} {

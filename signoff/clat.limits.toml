@@ -69,3 +69,9 @@ max = 12
 [[goal]]
 figure = "bench_max_down_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: 355.320 x 88.830 um, a 4:1 strip at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 31563.0
+max = 31563.2
