@@ -22,3 +22,11 @@ puts "clock leaves on the default rule: $leaves"
 # Global-route estimates read about 30 ps better than the extracted slack on
 # the endpoints that failed in sign-off, so repair here works to a margin.
 set ::env(SETUP_SLACK_MARGIN) 30
+
+# Track reserve
+# The platform reserves 25% of every layer's tracks. Run R3's first global
+# route used 29% of the rest with no overflow, but the repair after it left
+# one or two tracks of overflow in a few gcells at the north pins and in the
+# south-east, so the reserve is lowered where the cell rows keep pin access.
+set_global_routing_layer_adjustment M2-M3 0.18
+set_global_routing_layer_adjustment M4-M7 0.15
