@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it.
 Each finding below had a failing case, which was worked through the plan by
 hand. The plan was changed as stated, and the named test or run covers the
 fix. Cases 14 to 16 came from a second reading of the plan and the
-requirements.
+requirements, and cases 17 to 25 from the review of the first full run (R2),
+whose sign-off and reports are the failing cases.
 
 Test names refer to runs of the top-level testbench (`+test=NAME`) and to the
 named cases printed inside them (`case NAME`).
@@ -164,3 +165,74 @@ named cases printed inside them (`case NAME`).
        with another end, or a last fragment ending below a received word
        discards the datagram.
      - `+test=reassembly`, cases `missing_word`, `end_rules`
+   * - 17
+     - The fragment read return misses setup by 148.8 ps at the slow corner
+       (793 endpoints): the order queue's head selects one of eight 64-bit
+       words along the whole strip in the cycle after the slices' read
+       registers.
+     - high
+     - The spine registers the one-hot select of the taken word, and the
+       slices send the word from its slot in the next cycle, which adds one
+       cycle to reassembled datagrams only.
+     - `+test=reassembly`, `+test=stress`; sign-off setup of run R3
+   * - 18
+     - Synthesis merges the eight slices' equal request registers into
+       slice 0's copy, so the key and set cross the strip to every compare
+       and bank address.
+     - medium
+     - The request registers of every slice are kept through synthesis.
+     - sign-off setup of run R3; the `rtl` check names each slice's copy
+   * - 19
+     - The flow's estimates read -25 ps after global route, and sign-off
+       -148.8 ps on the same database, so every repair before routing aimed
+       at the wrong figures.
+     - high
+     - Signal wire estimates are calibrated on R2's extraction, global-route
+       repair keeps a 30 ps setup margin, and a scripted ECO stage repairs
+       the routed database on extracted parasitics.
+     - runs/correlation.rst; runs/eco-trial.rst; run R3
+   * - 20
+     - The macro clocks arrive 103 to 123 ps ahead of the registers only
+       because their gates were sized up, and the gated branches leave clock
+       pins at 178.7 ps of slew.
+     - medium
+     - The macro lead is a set target of 110 ps from the timing budget,
+       held by the tree script and by the own clock check, and leaf clusters
+       are held to 16 sinks within 30 um.
+     - `scripts/check_clock.tcl` and the clocks check of run R3
+   * - 21
+     - The static drop is 2.50% (VDD) and 2.53% (VSS) against 2.4%, and most
+       of it lies between a bump and the nearest M8 strap of its rail.
+     - high
+     - M8 straps in pairs beside each bump row and bands of M9 straps over
+       every bump column, with the bumps unchanged.
+     - runs/ir-grid.rst; the ir check of run R3
+   * - 22
+     - The workload used for power keeps each bank busy in 0.21 to 0.24 of
+       its cycles, so it is not the virus that the requirements describe.
+     - high
+     - The workload sends minimum-size packets that miss and insert
+       upstream, and 2 KiB datagrams in two fragments with two direct
+       packets downstream, for 0.41 to 0.42 per bank at one beat per cycle
+       in both directions.
+     - `make activity`; the power and ir checks of run R3
+   * - 23
+     - `scan_en` is held constant in every mode, so its own paths and slew
+       are never timed.
+     - medium
+     - `scan_en` is free in `shift`, and it gets a buffer tree by location.
+     - sign-off timing of `shift` in run R3
+   * - 24
+     - The RTL-to-netlist check leaves 1,794 registers unmatched, because
+       synthesis merged the words of small arrays under other names.
+     - medium
+     - Arrays are mapped to registers before generic synthesis, state
+       machines keep their encoding, and registers keep the RTL's names.
+     - the `rtl` check of run R3
+   * - 25
+     - The BIST fail flags and access enables are reached only by a faulty
+       macro, and no test has one, so mutants there survive.
+     - low
+     - The macro models take a stuck read bit by plusarg, and a bench run
+       checks that exactly the faulty macros fail.
+     - `+test=bist_fault`; the mutants check (28 of 30)

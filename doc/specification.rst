@@ -550,7 +550,10 @@ into 32 columns and 4 rows of tiles. Each tile gets leaf buffers
 (`BUFx12f`) of at most 64 loads at their centroid, each column a `BUFx4f`
 over its leaves, each group of eight columns a `BUFx12f`, and a `BUFx16f`
 root sits at the port. Repair after placement then buffers the long group
-nets like any other.
+nets like any other. The resets need no such tree. Every flop has a
+synchronous reset, which synthesis folds into its next-state logic, and in
+run R3 no signal net other than `scan_en` and the scan tie had more than 150
+loads after synthesis.
 
 In `shift`, `test_mode` is held at 1 and `scan_en` is left free, so that both
 the shift and the capture paths and the scan-enable tree are timed at the
