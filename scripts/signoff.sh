@@ -30,7 +30,7 @@ run views make --no-print-directory handoff HANDOFF_PARTS=views
 
 # the sign-off command, every check in every mode
 status=0
-signoff run signoff/clat.toml -j "${SIGNOFF_JOBS:-8}" --out build/signoff/clat 2>&1 | tee "$out/signoff.log" || status=$?
+signoff run signoff/clat.toml -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_ARGS:-} --out build/signoff/clat 2>&1 | tee "$out/signoff.log" || status=$?
 verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$out/signoff.log" | tail -n 1)
 if [ -z "$verdict" ]; then
   verdict="SIGNOFF ERROR (no verdict line, exit status $status)"

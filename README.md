@@ -116,6 +116,6 @@ project's own checks with `scripts/signoff.sh`: the gate-level scan shift
 through all eight chains and the memory BIST on the final netlist in Icarus
 (`tests/gatelevel/run.sh`), the four-state reset check, the SLVT share and
 utilization (`scripts/check_cells.py`), and the clock insertion delay and skew
-(`scripts/check_clock.tcl`). It takes about three hours on 8 threads.
+(`scripts/check_clock.tcl`), and writes the hand-off views (`make handoff`). `SIGNOFF_JOBS` sets the sign-off's job count and `SIGNOFF_ARGS` passes options such as `--record`. It takes about four hours on 8 threads.
 `make gatelevel-selftest` shows the scan and BIST simulation failing on a
 broken chain, a short chain list and a RAM with a stuck bit.
