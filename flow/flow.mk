@@ -127,7 +127,13 @@ $(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/route
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
-$(FLOW_STAMPS)/final.sha: $(FLOW_STAMPS)/eco flow_always
+# The ECO runs only with FLOW_ECO=1. In run R3 its detailed route of the
+# changed nets stopped converging at about 128 shorts on M2 after 12 passes,
+# so the final stage reads the routed database by default.
+FLOW_ECO ?= 0
+FLOW_BEFORE_FINAL = $(if $(filter 1,$(FLOW_ECO)),$(FLOW_STAMPS)/eco,$(FLOW_STAMPS)/route)
+
+$(FLOW_STAMPS)/final.sha: $(FLOW_BEFORE_FINAL) flow_always
 	$(call flow_digest,$(FLOW_FINAL_INPUTS))
 
 $(FLOW_STAMPS)/final: $(FLOW_STAMPS)/final.sha
