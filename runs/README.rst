@@ -207,3 +207,47 @@ tree, where hold is not meaningful. Cell area leaves out the macros.
      - 72,115
      - 11,037
      - `first-pass.rst`
+   * - C1
+     - R2's databases (15e0b3b)
+     - correlation of estimates and extraction
+     - -187.7 at global route against -148.8 extracted
+     - not read
+     - not read
+     - 0
+     - not routed again
+     - 72,115
+     - 11,037
+     - `correlation.rst`
+   * - E1
+     - R2's routed database, 1c60fc3's ECO stage
+     - ECO repair; its route was stopped in the second pass
+     - +10.5 on estimates for the changed nets
+     - 0
+     - +5.0 (FF)
+     - 0
+     - not finished
+     - 67,838 cells
+     - not read
+     - `eco-trial.rst`
+   * - I0 to I2
+     - R2's final database with rebuilt grids
+     - power and IR
+     - not read
+     - not read
+     - not read
+     - not routed again
+     - not read
+     - 72,115
+     - 11,037
+     - `ir-grid.rst`
+   * - R3
+     - f7305d2 to a237d40, clean clone, 8 threads
+     - GDS and sign-off (SIGNOFF FAIL)
+     - -18.3 (sign-off, func SS)
+     - -95
+     - -11.7 (FF)
+     - 0
+     - 0 router faults, DRC passed
+     - 68,606 cells, 10 macros
+     - 11,356
+     - `closure-r3.rst`

@@ -10,44 +10,50 @@ clock, a 500 MHz AXI4-Lite control clock and ten SRAM macros, implemented with
 OpenROAD-flow-scripts and the project's own floorplan, power-grid and scan
 scripts.
 
-![R2, routed: scan flops by unit around the macro row](runs/r2-final.png)
+![R3, routed: scan flops by unit around the macro row](runs/r3-final.png)
 
 The block is not signed off. The RTL is frozen, with an outline of
-355.320 x 88.830 um. The first full pass (run R2) reached GDS with no router
-fault, and `make signoff` gave SIGNOFF FAIL at the level `clat` in every mode:
-setup misses by 148.8 ps at the slow corner, hold by 12.0 ps at the fast one,
-static drop is 2.53% against 2.4%, clock-pin slew and signal slew exceed their
-limits, and the RTL-to-netlist check leaves registers unmatched. Each miss
-stands in signoff/pending with its figure.
+355.320 x 88.830 um. In run R3 (commit a237d40), `make signoff` gave SIGNOFF
+FAIL at the level `clat`: 24 checks pass, among them static IR (1.25% VDD,
+1.73% VSS at the 39.5 mW virus), DRC, LVS, routing, the RTL-to-netlist
+check and mutants. Setup misses by 18.3 ps on 10 endpoints, hold by up to
+13.5 ps, 81 clock pins and 121 signal pins exceed their slew limits, and the
+`rebuilt` check failed because the hand-off views were committed only after
+that run. Each miss stands in signoff/pending with its figure and cause.
+The SRAM views are abstract and typical only, so every figure that passes
+through a macro (timing, power, drop) is an estimate.
 
 ## Targets and measured results
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; rtl, ir, slack, clocks and electrical fail; mutants open; record failed for want of runs/signoff.csv, which a second full run with `--record` then wrote | 15e0b3b, run R2, `scripts/signoff.sh` |
-| upstream throughput (`up_beats_per_cycle`) | 1.0 | 1.0000 | 15e0b3b, run R2 |
-| downstream throughput (`down_beats_per_cycle`) | 1.0 | 1.0000 | 15e0b3b, run R2 |
-| upstream latency (`up_latency_cycles`) | at most 12 | 9 | 15e0b3b, run R2 |
-| downstream latency (`down_latency_cycles`) | at most 12 | 12 | 15e0b3b, run R2 |
-| testbench runs, RTL and both netlists | all pass | 10 of 10 on the RTL; 20 of 20 gate-level items | 15e0b3b, run R2 |
-| line and branch coverage | 90% | 99.0% lines, 98.5% branches | 15e0b3b, run R2 |
-| mutants, all modules | 26 of 30 | 24 of 30 (open) | 15e0b3b, run R2 |
-| mutants, control logic | 14 of 20 | passed | 15e0b3b, run R2 |
-| instances | about 50,000 | 72,115 (66,956 logic cells, 5,149 taps, 10 macros) | 15e0b3b, run R2 |
-| utilization | 53% at placement | 52.9% placed; 47.0% of the core less macros after routing (`scripts/check_cells.py`) | adaf7be `.ci/run`; 15e0b3b, run R2 |
-| outline | 4:1 | 355.320 x 88.830 um die, 4.000:1 | 15e0b3b, run R2 |
-| setup, every mode, SS | 0 ps | -148.8 ps, 793 endpoints (func and bist); shift +5.72 ns | 15e0b3b, run R2 |
-| hold, every mode, FF and TT | 0 ps | -12.0 ps at FF on 148 endpoints, -2.8 ps at TT | 15e0b3b, run R2 |
-| port skew | within 5% of the period or 30 ps of the mean | 32.4 ps, passed (5% of the period) | 15e0b3b, run R2 |
-| clock-pin slew at TT | at most 60 ps | 178.7 ps at 119 pins | 15e0b3b, run R2 |
-| clock insertion delay, SS | at most 400 ps | 453.4 ps `clk` (open), 351.5 ps `ctl_clk` | 15e0b3b, run R2, `scripts/check_clock.tcl` |
-| clock skew over all registers, SS | at most 100 ps | 199.6 ps `clk` (open), 39.4 ps `ctl_clk` | 15e0b3b, run R2, `scripts/check_clock.tcl` |
-| SLVT share | at most 25% | 1.9% | 15e0b3b, run R2, `scripts/check_cells.py` |
-| static IR drop at the virus power (3% at 1.25 times) | 2.4% per rail | VDD 2.50%, VSS 2.53% (27.9 mW) | 15e0b3b, run R2 |
-| DRC, routing, LVS | clean | 0 router faults, DRC passed (0 beyond the stock markers), LVS passed (metal traced, no deck for devices) | 15e0b3b, run R2 |
-| scan shift through all chains, final netlist | pass | 8 chains of 1,915 or 1,916 flops and 443 flops pass | 15e0b3b, run R2, `tests/gatelevel/run.sh` |
-| memory BIST, final netlist | pass | pass after 2,570 cycles | 15e0b3b, run R2, `tests/gatelevel/run.sh` |
-| no control output unknown after reset | pass | pass (RTL) | 15e0b3b, run R2, `tests/xcheck/run.sh` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack and rebuilt fail; clocks and electrical open | a237d40, run R3, `make signoff` |
+| upstream throughput (`up_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | a237d40, run R3 |
+| downstream throughput (`down_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | a237d40, run R3 |
+| upstream latency (`up_latency_cycles`) | at most 12 | 9 | a237d40, run R3 |
+| downstream latency (`down_latency_cycles`) | at most 12 | 12 | a237d40, run R3 |
+| testbench runs, RTL and both netlists | all pass | 12 of 12 on the RTL; 24 of 24 gate-level items | a237d40, run R3 |
+| line and branch coverage | 90% | 99.2% lines, 98.8% branches | a237d40, run R3 |
+| mutants, all modules | 26 of 30 | 28 of 30, passed | a237d40, run R3 |
+| mutants, control logic | 14 of 20 | 17 of 20, passed | a237d40, run R3 |
+| RTL against the netlist | every register matched | passed; 14 constant registers listed as folded | a237d40, run R3 |
+| instances | about 50,000 | 68,606 logic cells (taps and fill not counted), 10 macros | a237d40, run R3, `scripts/check_cells.py` |
+| utilization | 53% at placement | 53.1% at floorplan; 48.4% of the core less macros after routing | a237d40, run R3 |
+| outline | 4:1, 31,563.0 to 31,563.2 um2 | 355.320 x 88.830 um die, 31,563.1 um2 | a237d40, run R3 |
+| setup, every mode, SS | 0 ps | -18.3 ps on 10 endpoints (func and bist) | a237d40, run R3 |
+| hold, every mode, FF, TT and SS | 0 ps | -11.7 ps at FF on 223 endpoints, -10.9 ps at TT and -13.5 ps at SS on one scan input | a237d40, run R3 |
+| port skew | within 5% of the period or 30 ps of the mean | 35.0 ps at SS, passed | a237d40, run R3 |
+| clock-pin slew at TT | at most 60 ps | 92.8 ps at 81 pins | a237d40, run R3 |
+| signal slew | at most 320 ps | 121 pins over at SS, worst 402.4 ps | a237d40, run R3 |
+| clock insertion delay, SS | at most 400 ps | 425.3 ps `clk` (open), 351.1 ps `ctl_clk` | a237d40, run R3, `scripts/check_clock.tcl` |
+| clock skew over all registers, SS | at most 100 ps | 92.1 ps `clk`, 43.2 ps `ctl_clk` | a237d40, run R3, `scripts/check_clock.tcl` |
+| macro clock lead | 110 +/- 30 ps | 92.9 to 123.9 ps | a237d40, run R3, `scripts/check_clock.tcl` |
+| SLVT share | at most 25% | 2.7% | a237d40, run R3, `scripts/check_cells.py` |
+| static IR drop at the virus power (3% at 1.25 times) | 2.4% per rail | VDD 1.25%, VSS 1.73% (39.5 mW, estimate) | a237d40, run R3 |
+| DRC, routing, LVS | clean | 0 router faults, DRC passed (0 beyond the stock markers), LVS passed (metal traced, no device deck) | a237d40, run R3 |
+| scan shift through all chains, final netlist | pass | 8 chains of 1,965 or 1,966 flops and 443 flops pass | a237d40, run R3, `tests/gatelevel/run.sh` |
+| memory BIST, final netlist | pass | pass after 2,570 cycles | a237d40, run R3, `tests/gatelevel/run.sh` |
+| no control output unknown after reset | pass | pass (RTL) | a237d40, run R3, `tests/xcheck/run.sh` |
 
 Runs are recorded in [runs/](runs/README.rst). Figures from the unit-level
 timing scripts of the development are not in this table.
@@ -55,23 +61,26 @@ timing scripts of the development are not in this table.
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the design review table,
-the Murphi models of the bank ports and the lookup pipeline, the RTL (frozen),
-the reference model and the self-checking testbench with every review case,
-the constraints for the three modes, and the flow to GDS with
-scan flops, chains regrouped by clock leaf after the tree, the power grid,
-the designed floorplan, the clock tree and its routing rule. The gate-level
-scan and BIST simulation, the SLVT, utilization and clock checks, and
-`make signoff` are written.
+the Murphi models, the RTL (frozen), the reference model and the
+self-checking testbench with a faulty-macro run, the power virus, the
+constraints for the three modes, and the flow to GDS with the designed
+floorplan, scan, scan-enable tree, clock tree settings and macro lead, the
+M8 and M9 grid and calibrated parasitic estimates. Static IR drop, DRC, LVS,
+routing, power, the RTL-to-netlist check, mutants, coverage, crossings and
+constraints pass in sign-off. `make handoff` writes every hand-off view.
 
-Open: every miss of the first sign-off run (signoff/pending): setup and hold,
-static drop, clock-pin and signal slew, the unmatched registers of the
-RTL-to-netlist check; the mutant figure
-for all modules; the instance count above the plan's
-estimate; the clock tree's insertion delay and skew (signoff/pending), with
-the macro clock pins about 120 ps ahead of the registers' mean since their
-gates were sized up; the plan's trunk along the macro row, which the tree
-builder's tree stands in for; and writing the frozen outline into the
-floorplan script instead of deriving it.
+Open (signoff/pending): setup by 18.3 ps in the reassembly pool, where the
+register tree's skew costs the worst path 87 ps; hold at FF, TT and SS on
+paths from `ctl_clk` registers and one scan input; clock-pin slew under
+gated branches; signal slew on long scan and data nets; the clock insertion
+delay of 425.3 ps against 400 ps. The ECO stage after routing repaired all
+of these on its own extraction in R3, but its detailed route stopped
+converging at about 128 shorts on M2, so it runs only with `FLOW_ECO=1`.
+The plan's scripted trunk along the macro row is not built, and the
+instance count stands above the plan's estimate. Legal traffic of back-to-back
+2 KiB datagrams, or of more than four direct packets behind each reassembled
+datagram, holds `wan_in` below one beat per cycle (0.58 at worst), and the
+bench reports throughput as a figure only.
 
 ## Documents
 
