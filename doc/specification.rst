@@ -516,8 +516,10 @@ Before routing, signal wires are estimated at 37.5 ohm and 0.218 fF per um
 of Steiner length, the figures of a routed run's extracted nets over 50 um,
 which include their detours and vias. Global-route estimates read about
 30 ps better than the extracted slack on the endpoints that failed, so the
-repair after global route works to a setup margin of 30 ps, and the routed
-database is repaired once more on extracted parasitics.
+repair after global route works to a setup margin of 30 ps. A stage after
+routing repairs the routed database once more on extracted parasitics and
+routes the changed nets, but its detailed route did not converge in run R3,
+so it runs only when asked for.
 
 Test
 ----

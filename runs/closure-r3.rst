@@ -162,6 +162,17 @@ and 443) and memory BIST pass on the final netlist, the four-state reset
 check passes, SLVT and utilization pass, and the clock check fails only on
 the insertion delay. `make handoff` passed every view and read-back.
 
+Release run
+-----------
+
+`signoff run signoff/clat.toml --release` on commit 363705d, with the views
+and `runs/signoff.csv` of this run committed, in the same build::
+
+   PASS  rebuilt      4 of 4 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF FAIL clat (not signed off): 26 passed; failed: slack, clocks, electrical;
+   not applicable: lock, frozen, antenna, levels, faults
+
 What failed or went unchecked
 -----------------------------
 
@@ -170,6 +181,9 @@ What failed or went unchecked
 - The clock tree is still the builder's. Skew over all registers costs the
   worst setup path 87 ps, and 81 clock pins exceed 60 ps of slew at TT under
   gated branches.
-- The hand-off views committed with this run come from its database; the
-  `rebuilt` check of R3 compared them with the views of R2 that were
-  committed before.
+- The `rebuilt` check of R3's own sign-off found no committed view, since
+  the views were committed from that run's build afterwards; the release
+  run then passed it.
+- R3 was not one `make signoff` invocation from a clean checkout: the clone
+  was advanced from f7305d2 to a237d40 between stages, and every stage whose
+  inputs had not changed was taken from its own build by digest.

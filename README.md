@@ -117,14 +117,40 @@ placed database, and holds the placed database and the flow settings to the
 floorplan and scan targets with `scripts/check_floorplan.py`.
 
 Other targets: `make model` (the Murphi models, outside CI), the flow's
-stages `make synth`, `floorplan`, `place`, `cts`, `grt`, `route` and `final`
-(GDS), each rebuilt only when the content of its inputs changed, and
-`make signoff`. That target takes a clean checkout to GDS, runs
-`signoff run signoff/clat.toml` with every check in every mode, and then the
-project's own checks with `scripts/signoff.sh`: the gate-level scan shift
-through all eight chains and the memory BIST on the final netlist in Icarus
-(`tests/gatelevel/run.sh`), the four-state reset check, the SLVT share and
-utilization (`scripts/check_cells.py`), and the clock insertion delay and skew
-(`scripts/check_clock.tcl`), and writes the hand-off views (`make handoff`). `SIGNOFF_JOBS` sets the sign-off's job count and `SIGNOFF_ARGS` passes options such as `--record`. It takes about four hours on 8 threads.
+stages `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco` and
+`final` (GDS), each rebuilt only when the content of its inputs changed,
+and `make signoff`. The ECO stage after routing runs only with
+`FLOW_ECO=1`, because its detailed route did not converge in run R3.
+`make signoff` takes a clean checkout to GDS, writes the views that the
+`rebuilt` check compares, runs `signoff run signoff/clat.toml` with every
+check in every mode, then the project's own checks with `scripts/signoff.sh`
+(the gate-level scan shift through all eight chains and the memory BIST on
+the final netlist in Icarus, the four-state reset check, the SLVT share and
+utilization, and the clock insertion delay, skew and macro lead), and last
+every hand-off view. `SIGNOFF_JOBS` sets the sign-off's job count and
+`SIGNOFF_ARGS` passes options such as `--record`. It takes about three
+hours on 8 threads.
+
+`make handoff` writes into build/handoff/ the GDS, the netlist with and
+without physical cells, the abstract LEF, Liberty models at SS, TT and FF in
+`func`, SPEF at each corner, a resolved SDC for each mode, the clock
+insertion delay, the virus activity with its power by group, and the static
+drop of each rail with its map and its value at 1.25 times the virus power.
+The LEF and the Liberty models are committed in views/. `make activity`
+prints the workload's bank and beat-buffer access rates, and
 `make gatelevel-selftest` shows the scan and BIST simulation failing on a
 broken chain, a short chain list and a RAM with a stuck bit.
+
+## Release 1.0
+
+Release 1.0 (tag `v1.0`) holds the frozen RTL, its testbench and the flow
+that built run R3, with the hand-off views of that run. It is not signed
+off: `make signoff` gave SIGNOFF FAIL, and `signoff run --release` on commit
+363705d gave SIGNOFF FAIL with 26 checks passing, among them `rebuilt` (the
+committed views equal the rebuilt ones) and `record`; slack, clocks and
+electrical fail, since a release admits no open row. The open rows are setup (-18.3 ps on 10 endpoints), hold
+(-11.7 ps at FF, -10.9 ps at TT, -13.5 ps at SS), clock-pin slew (92.8 ps at
+81 pins), signal slew (121 pins at SS) and the clock insertion delay
+(425.3 ps), each in signoff/pending with its cause. Timing, power and drop
+through the SRAM macros rest on abstract, typical-only views and are
+estimates.
