@@ -62,9 +62,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -sink_clustering_max_diameter 30 -sink_clustering_size 16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CLAT_ROOT)/flow/cts_post.tcl
-# a small hold margin for the difference between estimated and extracted wires
-export HOLD_SLACK_MARGIN = 5
+# Hold and slew margins for the difference between estimated and extracted
+# wires. On run R3's database the extracted hold slack at the fast corner
+# fell below the global-route estimate by 12.5 ps or more at 1% of the
+# endpoints and by 17 ps at 0.1%, with the worst misses at a 5 ps margin
+# (-11.7 ps fast, -13.5 ps slow at a scan input). The extracted slew at the
+# pins that the stage left at 318 to 320 ps read up to 26% higher.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+export SLEW_MARGIN = 25
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(CLAT_ROOT)/flow/grt_pre.tcl

@@ -45,11 +45,23 @@ proc mean_arrival {clock} {
   return [expr {$total / $count}]
 }
 
+# The delay buffers stand beside the control tree's root, so that the long
+# wire from the port stays on the port's driver. In run R3 they stood at the
+# port and a two-times buffer drove that wire: its estimate read 31 ps more
+# than the extraction, so ctl_clk came out 42 ps ahead of clk instead of
+# 3.5 ps, and the control-to-core copies missed hold at the fast corner.
 set block [ord::get_db_block]
-set port_box [[lindex [[$block findBTerm ctl_clk] getBPins] 0] getBBox]
-set core [$block getCoreArea]
-set delay_x [expr {min([$port_box xMin], [$core xMax] - 2000)}]
-set delay_y [expr {max(min([$port_box yMin], [$core yMax] - 1000), [$core yMin])}]
+set root_x 0
+set root_y 0
+set root_count 0
+foreach iterm [[[$block findBTerm ctl_clk] getNet] getITerms] {
+  set box [[$iterm getInst] getBBox]
+  incr root_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  incr root_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  incr root_count
+}
+set delay_x [expr {$root_x / $root_count}]
+set delay_y [expr {$root_y / $root_count}]
 set delay_count 0
 set gap [expr {[mean_arrival clk] - [mean_arrival ctl_clk]}]
 puts "control clock: [format %.1f $gap] ps behind the core clock before delay"
@@ -100,10 +112,15 @@ foreach {gate macro pin_name} $macro_gates {
 }
 
 # The regrouped chains have new SI nets, some of them long, which the repair
-# during placement never saw.
-repair_design
+# during placement never saw. The slew margin is the flow's (SLEW_MARGIN).
+repair_design_helper
 
 # setup and hold at both corners
+# The flow's hold margin was measured against global-route estimates, and
+# is applied there. Here, on placement estimates, repair keeps the 5 ps that
+# run R3 used: in a trial on R3's placement, 15 ps here doubled the hold
+# buffers (3,138 to 6,272).
+set ::env(HOLD_SLACK_MARGIN) 5
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,11 +1,36 @@
+# ECO on the routed database: threshold-voltage swaps only
+#
+# The LVT and SLVT cells of the kit have the same outline, pins and
+# obstructions, and differ only in their implant layers, so a swap between
+# them changes no wire and needs no routing. This stage reads the routed
+# database with its own extraction, swaps LVT cells on paths that miss setup
+# at the slow corner to SLVT, takes back any swap that makes a hold miss at
+# any corner, and swaps SLVT cells on paths that miss hold to LVT where setup
+# allows it. Run R3 showed why the stage does not move or add cells: its
+# repair by buffering and resizing reached +13.0 ps, but the detailed route
+# of the 1,671 changed nets stalled at about 128 shorts on M2.
+#
+# ECO_SETUP_MARGIN_PS and ECO_HOLD_MARGIN_PS set the slack that the swaps
+# aim at; ECO_ROUNDS bounds each loop.
+
 set started [clock seconds]
 proc step_done {name} {
   puts "eco: $name done at [expr {[clock seconds] - $::started}] s"
 }
 
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set setup_margin [setting ECO_SETUP_MARGIN_PS 5.0]
+set hold_margin [setting ECO_HOLD_MARGIN_PS 2.0]
+set rounds [setting ECO_ROUNDS 40]
+
 # corners
-# Sign-off checks hold at the typical corner too, and the flow repairs only
-# the slow and fast ones, so the typical libraries join them here.
+# Sign-off checks hold at the typical corner too, which the flow does not
+# load, so the typical libraries join the slow and fast ones here.
 define_corners slow fast typical
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
@@ -17,32 +42,26 @@ foreach lib [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty -corner typical $lib
 }
 
-# routed database
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 set block [ord::get_db_block]
+set db [ord::get_db]
 
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco_before.spef
+}
+# The SDC goes after the parasitics, so that its port delays count from the
+# registers' extracted mean arrival, as in sign-off.
 set ::clock_tree_built 1
 source $::env(CLAT_SDC)
-if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
-  source $::env(LAYER_PARASITICS_FILE)
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-}
-set_dont_use $::env(DONT_USE_CELLS)
 step_done "read"
-
-proc read_parasitics {spef} {
-  foreach corner {slow fast typical} {
-    read_spef -corner $corner $spef
-  }
-}
 
 proc report_figures {stage} {
   set cells 0
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master in $::env(FILL_CELLS) || [string match TAPCELL* $master] || [$inst isBlock]} {
+    if {[$inst isBlock] || [string match TAPCELL* $master] || [string match FILLER* $master]
+        || [string match DECAP* $master]} {
       continue
     }
     incr cells
@@ -56,169 +75,148 @@ proc report_figures {stage} {
   }
   puts "eco $stage: max slew violations [sta::max_slew_violation_count], max capacitance violations [sta::max_capacitance_violation_count]"
   puts "eco $stage: $cells cells, $slvt SLVT ([format %.1f [expr {100.0 * $slvt / $cells}]]%)"
-  report_check_types -max_slew -max_capacitance -violators -max_count 5
-  report_checks -path_delay max -scenes slow -format end -group_path_count 5
-  report_checks -path_delay min -scenes fast -format end -group_path_count 5
-  report_checks -path_delay min -scenes typical -format end -group_path_count 5
 }
-
-# extracted parasitics
-# Global-route estimates come first, so that nets changed by repair are
-# estimated from their new global routes, and the extraction then replaces
-# them on every net. From the stored guides, R2 read -188 ps of setup against
-# -149 ps extracted, while placement estimates read -8 ps. The extraction
-# rules and settings are the final report's, whose parasitics equal
-# sign-off's. The first extraction runs in a session of its own, because the
-# extractor rewrites the routed wires in memory and the detailed router then
-# found over a million violations among the wires that were kept.
-remove_fillers
-estimate_parasitics -global_routing
-read_parasitics $::env(OBJECTS_DIR)/5_4_eco_before.spef
 report_figures before
-step_done "parasitics before"
 
-# cells and connections before repair
-# Only what repair touches may move or be rerouted, so every instance's
-# master and every net's pins are kept for comparison.
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+# The twin of a master in the other flavour, or NULL.
+proc twin {master from to} {
+  set name [$master getName]
+  if {![string match *_ASAP7_75t_$from $name]} {
+    return NULL
+  }
+  return [$::db findMaster [string range $name 0 end-[string length $from]]$to]
 }
 
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+# Cells of the clock network are never swapped: the tree's arrivals stay as
+# built and judged.
+proc clock_cell {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return 1
   }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  dict set pins_before [$net getName] [net_pins $net]
-}
-
-# slew and capacitance
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-step_done "repair_design"
-
-# setup at the slow corner, then hold at the fast and typical corners
-# Rerouted nets come out somewhat different from their estimates, so setup
-# keeps 10 ps in hand.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-step_done "setup repair"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-step_done "hold repair"
-report_figures repaired
-
-# legalize the changed cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name]} {
-    continue
-  }
-  if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    continue
-  }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set locations_before [dict create]
-foreach inst [$block getInsts] {
-  dict set locations_before [$inst getName] [$inst getLocation]
-}
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-step_done "detailed_placement"
-
-# nets to reroute
-# A net is rerouted when its pins changed, or when one of its cells is new,
-# resized or moved by the legalizer. Every other net keeps its wires and loses
-# its guides, because the detailed router routes again each net that has
-# guides. The scan enable nets are always rerouted, because the router
-# stopped with DRT-1231 (a pin without access point) on scan enable pins.
-set touched_insts [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name]
-      || [dict get $masters_before $name] ne [[$inst getMaster] getName]
-      || [dict get $locations_before $name] ne [$inst getLocation]} {
-    dict set touched_insts $name 1
-  }
-}
-set rerouted 0
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SE"} {
-      set touched 1
-      break
-    }
-  }
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $touched_insts [[$iterm getInst] getName]]} {
-        set touched 1
-        break
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        return 1
       }
     }
   }
-  set wire [$net getWire]
-  if {!$touched && $wire ne "NULL"} {
-    $net clearGuides
+  return [expr {[llength [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "is_clock==1 && direction==output"]] > 0}]
+}
+
+# The instances on the data part of the worst path to each endpoint whose
+# slack lies below the margin.
+proc path_instances {min_max corner margin} {
+  set found [dict create]
+  set ends [sta::find_timing_paths -path_delay $min_max -corner $corner -sort_by_slack \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$margin * 1.0}]]
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL"} {
+        dict set found [$inst getName] $inst
+      }
+    }
+  }
+  return [list [llength $ends] [dict values $found]]
+}
+
+proc hold_ok {margin} {
+  foreach corner {fast typical slow} {
+    if {[sta::worst_slack -min -corner $corner] < $margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set swapped [dict create]
+set hold_start [expr {min(0.0, [sta::worst_slack -min -corner fast], [sta::worst_slack -min -corner typical], [sta::worst_slack -min -corner slow])}]
+
+# setup: LVT to SLVT on failing paths, path by path
+for {set round 0} {$round < $rounds} {incr round} {
+  lassign [path_instances max slow $setup_margin] ends insts
+  if {$ends == 0} {
+    break
+  }
+  set changed 0
+  foreach inst $insts {
+    if {[dict exists $swapped [$inst getName]] || [clock_cell $inst]} {
+      continue
+    }
+    set faster [twin [$inst getMaster] L SL]
+    if {$faster eq "NULL"} {
+      continue
+    }
+    set before [$inst getMaster]
+    $inst swapMaster $faster
+    # a swap that costs hold below its start or the margin is taken back
+    if {![hold_ok [expr {min($hold_margin, $hold_start)}]]} {
+      $inst swapMaster $before
+      continue
+    }
+    dict set swapped [$inst getName] [$before getName]
+    incr changed
+  }
+  puts "eco setup round $round: $ends endpoints under the margin, $changed cells to SLVT, worst [format %.1f [sta::worst_slack -max -corner slow]] ps"
+  if {$changed == 0} {
+    break
+  }
+}
+step_done "setup swaps"
+
+# hold: SLVT to LVT on failing paths where setup stays met
+set setup_floor [expr {min($setup_margin, [sta::worst_slack -max -corner slow])}]
+for {set round 0} {$round < $rounds} {incr round} {
+  set changed 0
+  set ends 0
+  foreach corner {fast typical slow} {
+    lassign [path_instances min $corner $hold_margin] corner_ends insts
+    incr ends $corner_ends
+    foreach inst $insts {
+      if {[clock_cell $inst]} {
+        continue
+      }
+      set slower [twin [$inst getMaster] SL L]
+      if {$slower eq "NULL"} {
+        continue
+      }
+      set before [$inst getMaster]
+      $inst swapMaster $slower
+      if {[sta::worst_slack -max -corner slow] < $setup_floor} {
+        $inst swapMaster $before
+        continue
+      }
+      dict set swapped [$inst getName] [$before getName]
+      incr changed
+    }
+  }
+  puts "eco hold round $round: $ends endpoints under the margin, $changed cells to LVT"
+  if {$ends == 0 || $changed == 0} {
+    break
+  }
+}
+step_done "hold swaps"
+
+set to_slvt 0
+set to_lvt 0
+dict for {name original} $swapped {
+  set now [[[$block findInst $name] getMaster] getName]
+  if {$now eq $original} {
     continue
   }
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-  incr unrouted
-  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    puts "eco: net $name has no guides"
+  if {[string match *_SL $now]} {
+    incr to_slvt
+  } else {
+    incr to_lvt
   }
 }
-puts "eco: [dict size $touched_insts] cells new, resized or moved, $unrouted nets to route, $rerouted of them with wires removed"
-step_done "nets to reroute"
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -verbose 1
-if {![design_is_routed]} {
-  error "eco: nets are left unrouted"
-}
-step_done "detailed route"
-
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-step_done "fill"
+puts "eco: $to_slvt cells swapped to SLVT, $to_lvt to LVT; no cell moved, no wire changed"
+report_figures after
+report_checks -path_delay max -corner slow -format end -group_path_count 5
+report_checks -path_delay min -corner fast -format end -group_path_count 5
+report_checks -path_delay min -corner typical -format end -group_path_count 5
 
 write_db $::env(RESULTS_DIR)/5_route.odb
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/5_4_eco_after.spef
-read_parasitics $::env(OBJECTS_DIR)/5_4_eco_after.spef
-report_figures after
-report_design_area
-step_done "extraction after"
+step_done "write"

@@ -116,9 +116,11 @@ $(FLOW_STAMPS)/route: $(FLOW_STAMPS)/route.sha
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# The ECO reads the routed database with its fill cells and writes
-# 5_route.odb in place of the route stage's copy of it, which is what the
-# final stage reads. A new route always repeats the ECO.
+# The ECO reads the routed database with its fill cells and its own
+# extraction, swaps threshold-voltage flavours on failing paths (no cell
+# moves, no wire changes), and writes 5_route.odb in place of the route
+# stage's copy of it, which is what the final stage reads. A new route always
+# repeats the ECO. FLOW_ECO=0 leaves it out.
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/route flow_always
 	$(call flow_digest,$(FLOW_ECO_INPUTS))
 
@@ -127,10 +129,7 @@ $(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/route
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
-# The ECO runs only with FLOW_ECO=1. In run R3 its detailed route of the
-# changed nets stopped converging at about 128 shorts on M2 after 12 passes,
-# so the final stage reads the routed database by default.
-FLOW_ECO ?= 0
+FLOW_ECO ?= 1
 FLOW_BEFORE_FINAL = $(if $(filter 1,$(FLOW_ECO)),$(FLOW_STAMPS)/eco,$(FLOW_STAMPS)/route)
 
 $(FLOW_STAMPS)/final.sha: $(FLOW_BEFORE_FINAL) flow_always
