@@ -448,8 +448,13 @@ tree every macro came within 5 ps of its target without a delay buffer.
 `ctl_clk` has its own small tree at the east end. Both clocks come from one
 generator, but the control tree arrives about 95 ps ahead of the core tree,
 which the configuration and counter crossings would pay for in hold buffers.
-Delay buffers at the `ctl_clk` port bring its mean arrival at the registers
-within 12 ps of that of `clk` at the slow corner.
+Delay buffers beside the root of the `ctl_clk` tree bring its mean arrival
+at the registers within 12 ps of that of `clk` at the slow corner. They stand
+at the root, not at the port, so that the long wire from the port is driven
+by the port's own driver, as for `clk`: in run R3 they stood at the port, a
+two-times buffer drove that wire, and its estimate read 31 ps more than the
+extraction, so `ctl_clk` came out 42 ps ahead of `clk` and the control
+register copies missed hold at the fast corner.
 
 Clock wires are estimated with the M5 and M6 resistance and capacitance
 in every stage, which came closest to the extracted clock arrivals of a
@@ -463,7 +468,24 @@ the rule net by net, so the plan's layer pair holds only for the rule, not
 as a limit on the router.
 The constraints are read again once the tree is built, so that the
 port delays count from the mean clock arrival, and setup and hold are then
-repaired at the slow and fast corners with a hold margin of 5 ps.
+repaired at the slow and fast corners with a hold margin of 5 ps on
+placement estimates. After global route, repair works to a setup margin of
+30 ps, a hold margin of 15 ps and a slew margin of 25%, in two rounds. These
+margins come from run R3's database, where the extracted hold slack at the
+fast corner fell below the global-route estimate by 12.5 ps or more at 1% of
+the endpoints and by 17 ps at 0.1%, and the extracted slew at pins that the
+estimate held at 318 to 320 ps read up to 26% higher.
+
+After detailed routing, an ECO stage reads the routed database with its own
+extraction at the slow, fast and typical corners and swaps threshold-voltage
+flavours: LVT cells on paths that miss setup by less than a 5 ps margin go to
+SLVT, unless the swap makes a hold miss, and SLVT cells on paths that miss
+hold go back to LVT where setup allows. The driver of each net with a pin
+over its slew limit goes to SLVT too, unless that costs hold. The two flavours have the same
+outline, pins and obstructions and differ only in their implant layers, so
+no cell moves and no wire changes. An earlier ECO that buffered and resized
+cells repaired every class on its own extraction in run R3, but the detailed
+route of its 1,671 changed nets did not converge.
 
 The own clock check holds the tree to three targets at the slow corner, with
 the derates of the constraints: an insertion delay of at most 400 ps at every

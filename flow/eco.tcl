@@ -6,7 +6,9 @@
 # database with its own extraction, swaps LVT cells on paths that miss setup
 # at the slow corner to SLVT, takes back any swap that makes a hold miss at
 # any corner, and swaps SLVT cells on paths that miss hold to LVT where setup
-# allows it. Run R3 showed why the stage does not move or add cells: its
+# allows it. The drivers of nets with a pin over its slew limit go to SLVT
+# as well, whose faster edges take most such pins under the limit. Run R3
+# showed why the stage does not move or add cells: its
 # repair by buffering and resizing reached +13.0 ps, but the detailed route
 # of the 1,671 changed nets stalled at about 128 shorts on M2.
 #
@@ -166,6 +168,51 @@ for {set round 0} {$round < $rounds} {incr round} {
 }
 step_done "setup swaps"
 
+# slew: the driver of each net with a pin over its slew limit goes to SLVT,
+# whose stronger output stage gives faster edges, unless that costs hold
+proc slew_violations {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+set slew_swaps 0
+for {set round 0} {$round < 3} {incr round} {
+  set drivers [dict create]
+  foreach name [slew_violations] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      if {$inst ne "NULL"} {
+        dict set drivers [$inst getName] $inst
+      }
+    }
+  }
+  set changed 0
+  foreach inst [dict values $drivers] {
+    if {[clock_cell $inst]} continue
+    set faster [twin [$inst getMaster] L SL]
+    if {$faster eq "NULL"} continue
+    set before [$inst getMaster]
+    $inst swapMaster $faster
+    if {![hold_ok [expr {min($hold_margin, $hold_start)}]]} {
+      $inst swapMaster $before
+      continue
+    }
+    dict set swapped [$inst getName] [$before getName]
+    incr changed
+  }
+  incr slew_swaps $changed
+  puts "eco slew round $round: [dict size $drivers] drivers of pins over the limit, $changed to SLVT, [sta::max_slew_violation_count] violations left"
+  if {$changed == 0} break
+}
+step_done "slew swaps"
+
 # hold: SLVT to LVT on failing paths where setup stays met
 set setup_floor [expr {min($setup_margin, [sta::worst_slack -max -corner slow])}]
 for {set round 0} {$round < $rounds} {incr round} {
@@ -175,7 +222,8 @@ for {set round 0} {$round < $rounds} {incr round} {
     lassign [path_instances min $corner $hold_margin] corner_ends insts
     incr ends $corner_ends
     foreach inst $insts {
-      if {[clock_cell $inst]} {
+      # cells made SLVT above for setup or slew stay so
+      if {[dict exists $swapped [$inst getName]] || [clock_cell $inst]} {
         continue
       }
       set slower [twin [$inst getMaster] SL L]
