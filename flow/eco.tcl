@@ -266,5 +266,22 @@ report_checks -path_delay max -corner slow -format end -group_path_count 5
 report_checks -path_delay min -corner fast -format end -group_path_count 5
 report_checks -path_delay min -corner typical -format end -group_path_count 5
 
+# names
+# A Verilog netlist cannot hold a cell and a net of one name. Run R4's tree
+# script gave a macro's clock delay buffer its net's name, and every reader of
+# the final netlist stopped on it, so such a cell gets a suffix here.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    if {![$inst rename ${name}_cell]} {
+      error "eco: cell $name shares its name with a net and could not be renamed"
+    }
+    puts "eco: cell $name renamed ${name}_cell, apart from its net"
+    incr renamed
+  }
+}
+puts "eco: $renamed cells renamed"
+
 write_db $::env(RESULTS_DIR)/5_route.odb
 step_done "write"
