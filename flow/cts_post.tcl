@@ -68,7 +68,7 @@ puts "control clock: [format %.1f $gap] ps behind the core clock before delay"
 while {$gap > 12.0 && $delay_count < 16} {
   set port_net [[$block findBTerm ctl_clk] getNet]
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$port_net getName] \
-    -buffer_name ctl_clk_delay_$delay_count -net_name ctl_clk_delay_$delay_count \
+    -buffer_name ctl_clk_delay_$delay_count -net_name ctl_clk_delay_net_$delay_count \
     -location [list [ord::dbu_to_microns $delay_x] [ord::dbu_to_microns $delay_y]]
   incr delay_count
   estimate_parasitics -placement
@@ -77,6 +77,10 @@ while {$gap > 12.0 && $delay_count < 16} {
 puts "control clock: $delay_count delay buffers, [format %.1f $gap] ps behind the core clock"
 source $::env(CLAT_SDC)
 estimate_parasitics -placement
+
+# Each delay buffer and its output net get distinct names: insert_buffer
+# appends a number to each, and in run R4 the two came out equal, which no
+# Verilog netlist can hold.
 
 # macro clock lead
 # The banks are clocked ahead of the registers by the lead that the timing
@@ -103,7 +107,7 @@ foreach {gate macro pin_name} $macro_gates {
     set gate_input [$gate findITerm CLK]
     regsub -all {[^A-Za-z0-9]+} [$macro getName]_clock_delay_$buffers _ name
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$gate_input getNet] getName] \
-      -load_pins [list [$gate getName]/CLK] -buffer_name $name -net_name $name -location $location
+      -load_pins [list [$gate getName]/CLK] -buffer_name $name -net_name ${name}_net -location $location
     incr buffers
     estimate_parasitics -placement
   }
