@@ -236,3 +236,30 @@ named cases printed inside them (`case NAME`).
      - The macro models take a stuck read bit by plusarg, and a bench run
        checks that exactly the faulty macros fail.
      - `+test=bist_fault`; the mutants check (28 of 30)
+   * - 26
+     - The control clock's delay buffers stood at its port, where a two-times
+       buffer drove the long wire to the tree's root; the flow estimated that
+       wire 31 ps slower than the extraction, so `ctl_clk` came out 42 ps ahead
+       of `clk` and 223 control-to-core copies missed hold at FF.
+     - high
+     - The delay buffers stand beside the control tree's root, and the port's
+       own driver carries the long wire, as for `clk`.
+     - run R4: `ctl_clk` 32 ps ahead of `clk` at SS (R3 39 ps), hold at FF
+       met
+   * - 27
+     - Repair before routing worked without margin for the difference
+       between estimated and extracted hold and slew, and setup fell again
+       once the hold buffers were routed.
+     - high
+     - After global route, repair works to 15 ps of hold and 75% of the slew
+       limit, from the correlation of R3's database, and runs a second round
+       on the routed estimates.
+     - runs/closure-r4.rst; setup, hold and slew of run R4
+   * - 28
+     - The ECO stage's detailed route of 1,671 changed nets did not converge,
+       so no repair reached the routed database.
+     - high
+     - The ECO stage swaps only between LVT and SLVT, whose layouts differ in
+       their implant layers alone, for setup, slew and hold; no cell moves and
+       no wire changes. It also renames a cell that shares a net's name.
+     - runs/closure-r4.rst (R3's database: setup -18.3 to +7.1 ps); run R4

@@ -251,3 +251,36 @@ tree, where hold is not meaningful. Cell area leaves out the macros.
      - 68,606 cells, 10 macros
      - 11,356
      - `closure-r3.rst`
+   * - E2
+     - R3's routed database, 01c45f9 and 10f7eb1's ECO stage
+     - threshold-voltage swaps only, no routing
+     - +7.1 (ECO's extraction, from -18.3)
+     - 0
+     - -11.7 (FF, unchanged)
+     - not routed again
+     - not routed again
+     - 68,606 cells
+     - not read
+     - `closure-r4.rst`
+   * - T1
+     - R3's placement, with split clock leaves
+     - global route (stopped)
+     - -184.4 (stage start, estimates)
+     - not read
+     - -93.5 (FF, estimates)
+     - not read
+     - not routed
+     - not read
+     - not read
+     - `closure-r4.rst`
+   * - R4
+     - 01c45f9 to route, ff86cb7 from the ECO, clean clone, 8 threads
+     - GDS and sign-off (SIGNOFF FAIL: rebuilt; clocks open)
+     - +9.4 (sign-off, func SS)
+     - 0
+     - +0.007 (FF)
+     - 0
+     - 0 router faults, DRC passed
+     - 72,320 cells, 10 macros
+     - 11,628
+     - `closure-r4.rst`
