@@ -133,6 +133,8 @@ views of R4 are committed with this record, so the check fails once for
 every run that changes the design. `lock` is not applicable in a clone
 outside the project's shared folder; CI compares it. `runs/signoff.csv` is
 the one that this run wrote with `--record`.
+With the views committed (435c114), `signoff run --only rebuilt` on R4's
+build folder gave `PASS rebuilt 4 of 4 items passed`.
 
 Own checks: scan shift through all eight chains and memory BIST on the final
 netlist pass, the four-state reset check passes, SLVT 1.9%, utilization
