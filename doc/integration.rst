@@ -10,8 +10,8 @@ at the spine. The AXI4-Lite, `ctl_clk`, `ctl_rst_n` and test pins sit on M4 on
 the east edge. Signals are routed inside the block on M1 to M7, and M8 and M9
 carry only the supply.
 
-These notes give what the hand-off views do not. Figures marked with run R3
-come from the final database of run R3 (commit a237d40) and its sign-off
+These notes give what the hand-off views do not. Figures marked with run R4
+come from the final database of run R4 (commit ff86cb7) and its sign-off
 outputs.
 
 Hand-off views
@@ -97,9 +97,9 @@ and the chip's own grid adds to it and must be held by the chip's budget.
 
 The virus workload runs both directions at full rate with minimum-size
 packets that miss and insert, fragment traffic in the spare bank cycles and
-payload toggling on most beats. Its power is 39.5 mW at the slow corner (run
-R3). By group, 10.3 mW is in the clock network, 7.4 mW in the registers,
-5.6 mW in the logic and 15.4 mW in the macros, leakage included (38.7 mW in
+payload toggling on most beats. Its power is 39.7 mW at the slow corner (run
+R4). By group, 10.3 mW is in the clock network, 7.3 mW in the registers,
+5.9 mW in the logic and 15.4 mW in the macros, leakage included (39.0 mW in
 all from the hand-off activity file). The banks are accessed in 0.38 to
 0.39 of the cycles, the downstream beat buffer 0.78 and the upstream one
 0.31. The macro figure is an estimate,
@@ -110,7 +110,7 @@ virus power is 1.25 times the drop at the virus power. The limit of the
 specification is 3% at 1.25 times the virus power, which is 2.4% at the
 virus power.
 
-.. list-table:: Static drop, run R3
+.. list-table:: Static drop, run R4
    :header-rows: 1
 
    * - rail
@@ -118,12 +118,12 @@ virus power.
      - at 1.25 times the virus power
      - worst pin
    * - VDD
-     - 7.87 mV (1.25%)
-     - 9.83 mV (1.56%)
-     - downstream beat buffer, (193.83, 45.02)
+     - 8.24 mV (1.31%)
+     - 10.30 mV (1.64%)
+     - a clock buffer, (146.23, 60.21)
    * - VSS
-     - 10.90 mV (1.73%)
-     - 13.63 mV (2.16%)
+     - 10.96 mV (1.74%)
+     - 13.70 mV (2.18%)
      - downstream beat buffer, (193.83, 44.64)
 
 Clocks
@@ -145,7 +145,7 @@ together with the block's port registers. The figures are the arrival of
 the active edge at every register and macro clock pin, from an ideal edge at
 the pin, with extracted parasitics and without derates.
 
-.. list-table:: Clock insertion delay in ps, run R3
+.. list-table:: Clock insertion delay in ps, run R4
    :header-rows: 1
 
    * - clock
@@ -155,34 +155,34 @@ the pin, with extracted parasitics and without derates.
      - max
    * - `clk`
      - SS
-     - 206.7
-     - 321.7
-     - 376.4
+     - 213.0
+     - 327.9
+     - 384.4
    * - `clk`
      - TT
-     - 156.6
-     - 251.4
-     - 304.2
+     - 163.0
+     - 255.5
+     - 307.5
    * - `clk`
      - FF
-     - 128.3
-     - 211.6
-     - 262.8
+     - 134.4
+     - 214.6
+     - 264.2
    * - `ctl_clk`
      - SS
-     - 277.6
-     - 304.7
-     - 329.5
+     - 285.5
+     - 308.2
+     - 333.3
    * - `ctl_clk`
      - TT
-     - 205.2
-     - 226.6
-     - 244.8
+     - 211.5
+     - 228.9
+     - 248.5
    * - `ctl_clk`
      - FF
-     - 163.8
-     - 182.8
-     - 197.8
+     - 168.7
+     - 183.6
+     - 201.1
 
 In scan shift both clocks run at 100 MHz. In memory BIST `clk` runs at
 1.0 GHz and `ctl_clk` at 500 MHz as in function.
@@ -315,6 +315,6 @@ port's driver. The model writer sets the derates, port delays and loads
 aside, so the arcs are nominal. Each model holds the insertion delay of both
 clocks as its clock tree path. The constraints count the port budgets from
 the mean clock arrival at the port registers, while a model counts from the
-clock pin, so its input hold times contain the insertion delay (194 ps on
-`lan_in_tdata[0]` at the slow corner in run R3), which a chip tree that
+clock pin, so its input hold times contain the insertion delay (160 ps on
+`lan_in_tdata[0]` at the slow corner in run R4), which a chip tree that
 meets the insertion delay above takes back.
