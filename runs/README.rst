@@ -284,3 +284,14 @@ tree, where hold is not meaningful. Cell area leaves out the macros.
      - 72,320 cells, 10 macros
      - 11,628
      - `closure-r4.rst`
+   * - T2
+     - R4's routed database, a scratch clock-leaf ECO script
+     - detailed route of 5,225 nets (stopped)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 933 violations in the second pass
+     - 72,351 cells
+     - not read
+     - `closure-r4.rst`

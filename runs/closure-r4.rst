@@ -195,3 +195,19 @@ and its hold repair stalled at -93.5 ps on a scan input under one of the
 copies. The cause was not found, and the script was not taken into the flow.
 Swapping the twelve leaf buffers over the limit on R3's routed database to
 SLVT left 79 of 81 pins over 60 ps. The clock-pin slew stays open.
+
+Trial of a clock-leaf ECO after routing
+---------------------------------------
+
+On R4's routed database, a scratch script (not in the flow) took the 17 leaf
+nets with a clock pin over 56 ps at TT in R4's extraction, split each into
+groups within 30 um with a copy of its buffer at each group's centre (31
+copies), legalized only the new and moved cells, and rerouted the changed
+nets. The first attempt, which rerouted only the 62 changed nets, stopped in
+the first detailed-route pass with DRT-1231 (no access point) on a
+neighbouring register's D pin. The second rerouted every net of every cell
+within 1.5 um of a new or moved cell as well (5,225 nets): the first pass
+ended at 22,722 violations and the second stood at 933 after 90% of the die,
+27 minutes in on 12 threads, when it was stopped to land the session. Its clock slew
+was never measured. A clock-leaf repair after routing therefore needs either
+a far smaller reroute or the tree stage's own fix.
