@@ -295,3 +295,14 @@ tree, where hold is not meaningful. Cell area leaves out the macros.
      - 72,351 cells
      - not read
      - `closure-r4.rst`
+   * - R5
+     - 5f1fa29, one `make signoff` on a clean clone, 8 threads
+     - GDS and sign-off (SIGNOFF OPEN: clocks open, 28 checks pass)
+     - +9.4 (sign-off, func SS)
+     - 0
+     - +0.007 (FF)
+     - 0
+     - 0 router faults, DRC passed
+     - 72,320 cells, 10 macros
+     - 11,628
+     - `closure-r5.rst`

@@ -10,17 +10,17 @@ clock, a 500 MHz AXI4-Lite control clock and ten SRAM macros, implemented with
 OpenROAD-flow-scripts and the project's own floorplan, power-grid and scan
 scripts.
 
-![R4, routed: scan flops by unit around the macro row](runs/r4-final.png)
+![R5, routed: scan flops by unit around the macro row](runs/r5-final.png)
 
 The block is not signed off. The RTL is frozen, with an outline of
-355.320 x 88.830 um. In run R4 (flow of commit 01c45f9, ECO and sign-off
-inputs of ff86cb7), `make signoff` gave SIGNOFF FAIL at the level `clat`
-with 26 checks passing, among them setup and hold in every mode and corner,
-signal slew, static IR (1.31% VDD, 1.74% VSS at the 39.7 mW virus), DRC,
-LVS, the RTL-to-netlist check and mutants. The clock-pin slew stays open
-(97.3 ps at 84 clock pins against 60 ps), and `rebuilt` failed because the
-hand-off views of R4 were committed only after that run. The own clock check
-fails the 400 ps insertion target (433.1 ps). Each open item stands in
+355.320 x 88.830 um. In run R5, one `make signoff` on a clean clone of
+commit 5f1fa29, the sign-off gave SIGNOFF OPEN at the level `clat` with 28
+checks passing, among them the lock, the rebuilt views, setup and hold in
+every mode and corner, signal slew, static IR (1.31% VDD, 1.74% VSS at the
+39.7 mW virus), DRC, LVS, the RTL-to-netlist check and mutants. The
+clock-pin slew is the one open class (97.3 ps at 84 clock pins against
+60 ps). The own clock check fails the 400 ps insertion target (433.1 ps).
+Each open item stands in
 signoff/pending with its figure and cause. The SRAM views are abstract and
 typical only, so every figure that passes through a macro (timing, power,
 drop) is an estimate.
@@ -29,33 +29,33 @@ drop) is an estimate.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; rebuilt fails (views committed after the run); clocks open | ff86cb7, run R4, `make signoff` |
-| upstream throughput (`up_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | ff86cb7, run R4 |
-| downstream throughput (`down_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | ff86cb7, run R4 |
-| upstream latency (`up_latency_cycles`) | at most 12 | 9 | ff86cb7, run R4 |
-| downstream latency (`down_latency_cycles`) | at most 12 | 12 | ff86cb7, run R4 |
-| testbench runs, RTL and both netlists | all pass | 16 of 16 bench items; 24 of 24 gate-level items | ff86cb7, run R4 |
-| line and branch coverage | 90% | 99.2% lines, 98.8% branches | ff86cb7, run R4 |
-| mutants, all modules | 26 of 30 | 28 of 30, passed | ff86cb7, run R4 |
-| mutants, control logic | 14 of 20 | 17 of 20, passed | ff86cb7, run R4 |
-| RTL against the netlist | every register matched | passed; 14 constant registers listed as folded | ff86cb7, run R4 |
-| instances | about 50,000 | 72,320 cells placed (taps and fill not counted), 10 macros | ff86cb7, run R4 |
-| utilization | 53% at placement | 53.1% at floorplan; 49.5% of the core less macros after routing | ff86cb7, run R4, `scripts/check_cells.py` |
-| outline | 4:1, 31,563.0 to 31,563.2 um2 | 355.320 x 88.830 um die, 31,563.1 um2 | ff86cb7, run R4 |
-| setup, every mode, SS | 0 ps | +9.4 ps (func, from `cfg_reasm_limit[0]` to the reassembly pool) | ff86cb7, run R4 |
-| hold, every mode, FF, TT and SS | 0 ps | +0.007 ps at FF (a `ctl_clk` to `clk` copy), +15.6 ps at TT, +26.2 ps at SS | ff86cb7, run R4 |
-| port skew | within 5% of the period or 30 ps of the mean | 46.3 ps at SS (limit 50 ps), passed | ff86cb7, run R4 |
-| clock-pin slew at TT | at most 60 ps | 97.3 ps at 84 pins (open) | ff86cb7, run R4 |
-| signal slew | at most 320 ps | no pin over, every corner | ff86cb7, run R4 |
-| clock insertion delay, SS | at most 400 ps | 433.1 ps `clk` (open), 364.7 ps `ctl_clk` | ff86cb7, run R4, `scripts/check_clock.tcl` |
-| clock skew over all registers, SS | at most 100 ps | 98.2 ps `clk`, 33.6 ps `ctl_clk` | ff86cb7, run R4, `scripts/check_clock.tcl` |
-| macro clock lead | 110 +/- 30 ps | 103.1 to 123.7 ps | ff86cb7, run R4, `scripts/check_clock.tcl` |
-| SLVT share | at most 25% | 1.9% | ff86cb7, run R4, `scripts/check_cells.py` |
-| static IR drop at the virus power (3% at 1.25 times) | 2.4% per rail | VDD 1.31%, VSS 1.74% (39.7 mW, estimate) | ff86cb7, run R4 |
-| DRC, routing, LVS | clean | 0 router faults, DRC passed (0 beyond the stock markers), LVS passed (metal traced, no device deck) | ff86cb7, run R4 |
-| scan shift through all chains, final netlist | pass | 8 chains of 1,965 or 1,966 flops and 443 flops pass | ff86cb7, run R4, `tests/gatelevel/run.sh` |
-| memory BIST, final netlist | pass | pass after 2,570 cycles | ff86cb7, run R4, `tests/gatelevel/run.sh` |
-| no control output unknown after reset | pass | pass (RTL) | ff86cb7, run R4, `tests/xcheck/run.sh` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; clocks open | 5f1fa29, run R5, `make signoff` |
+| upstream throughput (`up_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | 5f1fa29, run R5 |
+| downstream throughput (`down_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | 5f1fa29, run R5 |
+| upstream latency (`up_latency_cycles`) | at most 12 | 9 | 5f1fa29, run R5 |
+| downstream latency (`down_latency_cycles`) | at most 12 | 12 | 5f1fa29, run R5 |
+| testbench runs, RTL and both netlists | all pass | 16 of 16 bench items; 24 of 24 gate-level items | 5f1fa29, run R5 |
+| line and branch coverage | 90% | 99.2% lines, 98.8% branches | 5f1fa29, run R5 |
+| mutants, all modules | 26 of 30 | 28 of 30, passed | 5f1fa29, run R5 |
+| mutants, control logic | 14 of 20 | 17 of 20, passed | 5f1fa29, run R5 |
+| RTL against the netlist | every register matched | passed; 14 constant registers listed as folded | 5f1fa29, run R5 |
+| instances | about 50,000 | 72,320 cells placed (taps and fill not counted), 10 macros | 5f1fa29, run R5 |
+| utilization | 53% at placement | 53.1% at floorplan; 49.5% of the core less macros after routing | 5f1fa29, run R5, `scripts/check_cells.py` |
+| outline | 4:1, 31,563.0 to 31,563.2 um2 | 355.320 x 88.830 um die, 31,563.1 um2 | 5f1fa29, run R5 |
+| setup, every mode, SS | 0 ps | +9.4 ps (func, from `cfg_reasm_limit[0]` to the reassembly pool) | 5f1fa29, run R5 |
+| hold, every mode, FF, TT and SS | 0 ps | +0.007 ps at FF (a `ctl_clk` to `clk` copy), +15.6 ps at TT, +26.2 ps at SS | 5f1fa29, run R5 |
+| port skew | within 5% of the period or 30 ps of the mean | 46.3 ps at SS (limit 50 ps), passed | 5f1fa29, run R5 |
+| clock-pin slew at TT | at most 60 ps | 97.3 ps at 84 pins (open) | 5f1fa29, run R5 |
+| signal slew | at most 320 ps | no pin over, every corner | 5f1fa29, run R5 |
+| clock insertion delay, SS | at most 400 ps | 433.1 ps `clk` (open), 364.7 ps `ctl_clk` | 5f1fa29, run R5, `scripts/check_clock.tcl` |
+| clock skew over all registers, SS | at most 100 ps | 98.2 ps `clk`, 33.6 ps `ctl_clk` | 5f1fa29, run R5, `scripts/check_clock.tcl` |
+| macro clock lead | 110 +/- 30 ps | 103.1 to 123.7 ps | 5f1fa29, run R5, `scripts/check_clock.tcl` |
+| SLVT share | at most 25% | 1.9% | 5f1fa29, run R5, `scripts/check_cells.py` |
+| static IR drop at the virus power (3% at 1.25 times) | 2.4% per rail | VDD 1.31%, VSS 1.74% (39.7 mW, estimate) | 5f1fa29, run R5 |
+| DRC, routing, LVS | clean | 0 router faults, DRC passed (0 beyond the stock markers), LVS passed (metal traced, no device deck) | 5f1fa29, run R5 |
+| scan shift through all chains, final netlist | pass | 8 chains of 1,965 or 1,966 flops and 443 flops pass | 5f1fa29, run R5, `tests/gatelevel/run.sh` |
+| memory BIST, final netlist | pass | pass after 2,570 cycles | 5f1fa29, run R5, `tests/gatelevel/run.sh` |
+| no control output unknown after reset | pass | pass (RTL) | 5f1fa29, run R5, `tests/xcheck/run.sh` |
 
 Runs are recorded in [runs/](runs/README.rst). Figures from the unit-level
 timing scripts of the development are not in this table.
@@ -72,12 +72,14 @@ stage on the routed database. Setup, hold, signal slew, static IR drop,
 DRC, LVS, routing, power, the RTL-to-netlist check, mutants, coverage,
 crossings and constraints pass in sign-off. `make handoff` writes every hand-off view.
 
-Open (signoff/pending): clock-pin slew under gated branches, whose few
-sinks spread along a slice channel on one leaf net (97.3 ps at 84 pins in
-R4; clustering, split leaves and SLVT leaf buffers were tried); the clock
-insertion delay of 433.1 ps against the own 400 ps target. The plan's
+Open (signoff/pending): clock-pin slew on long clock leaf nets, which the
+global router routes on M2 and M3 (97.3 ps at 84 pins in R5; clustering, a
+first leaf split, SLVT leaf buffers and a post-route leaf ECO were tried,
+and the flow after 5f1fa29 splits and moves leaves with smaller copies,
+judged so far at global route); the clock insertion delay of 433.1 ps
+against the own 400 ps target. The plan's
 scripted trunk along the macro row is not built, and the instance count
-stands above the plan's estimate. Hold at FF passes by 0.007 ps in R4, on a
+stands above the plan's estimate. Hold at FF passes by 0.007 ps in R5, on a
 `ctl_clk` to `clk` copy, with no margin left. Legal traffic of back-to-back
 2 KiB datagrams, or of more than four direct packets behind each reassembled
 datagram, holds `wan_in` below one beat per cycle (0.58 at worst), and the
@@ -130,8 +132,8 @@ check in every mode, then the project's own checks with `scripts/signoff.sh`
 the final netlist in Icarus, the four-state reset check, the SLVT share and
 utilization, and the clock insertion delay, skew and macro lead), and last
 every hand-off view. `SIGNOFF_JOBS` sets the sign-off's job count and
-`SIGNOFF_ARGS` passes options such as `--record`. It takes about two
-and a half hours on 8 threads (run R4).
+`SIGNOFF_ARGS` passes options such as `--record`. It takes about three
+hours on 8 threads (run R5, with other runs on the machine).
 
 `make handoff` writes into build/handoff/ the GDS, the netlist with and
 without physical cells, the abstract LEF, Liberty models at SS, TT and FF in
