@@ -306,3 +306,36 @@ tree, where hold is not meaningful. Cell area leaves out the macros.
      - 72,320 cells, 10 macros
      - 11,628
      - `closure-r5.rst`
+   * - T4
+     - R4's placement, leaves split with BUFx24 copies, SDC read again after global route
+     - global route
+     - -2.3 (estimates)
+     - -3.9
+     - +13.7 (FF, estimates)
+     - 0
+     - not routed
+     - not read
+     - not read
+     - `closure-r5.rst`
+   * - T5
+     - as T4 with BUFx6f copies
+     - global route, then routing and sign-off
+     - +21.6 (estimates)
+     - 0
+     - +12.2 (FF, estimates)
+     - 0
+     - see record
+     - not read
+     - not read
+     - `closure-r5.rst`
+   * - T6
+     - as T5, and leaf buffers moved to their sinks (the flow after 5f1fa29)
+     - global route, then routing and sign-off
+     - +19.3 (estimates)
+     - 0
+     - +9.0 (FF, estimates)
+     - 0
+     - see record
+     - not read
+     - not read
+     - `closure-r5.rst`

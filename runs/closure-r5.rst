@@ -43,3 +43,147 @@ final netlist pass, the four-state reset check passes, SLVT 1.9%,
 utilization 49.5%; the clock check fails on `clk` insertion (433.1 ps
 against 400 ps, pending) and passes skew (98.2 ps), `ctl_clk` and every
 macro lead (103.1 to 123.7 ps).
+Why the clock leaves miss slew
+------------------------------
+
+On R4's final database with the sign-off's TT parasitics, every clock pin
+over 60 ps sits on a leaf net driven by a `BUFx24` whose own output slew is
+10 to 16 ps: the slew is made in the wire. The worst leaf nets carry 40 to
+90 um of M2 and M3 wire; for example `clknet_3_7__leaf__055408_`, 11 sinks
+over 39 x 9 um, has 47.5 um of M3, 11.9 um of M2 and 29.2 um of M4, and
+87.6 ps at its last sink. The global route's guides already put them there.
+The global router holds only the clock nets that drive no register to the
+clock layers (M4 to M7, stored with the floorplan): a net that drives a
+register's clock pin is a leaf, and is routed on the signal layers like any
+other net. M2 and M3 have 46 and 36 ohm/um in the platform's layer values,
+M4 to M7 12 to 20 ohm/um. Of R4's 1,546 leaf nets, none whose driver and
+sinks spread over 30 um or less of half perimeter passed 42.2 ps; 186
+spread further, and all 14 nets with a pin over 60 ps are among them.
+
+There are two shapes of long leaf. In most, the sinks of a small gated
+branch lie along a slice channel, 40 to 110 um apart. In others the sinks
+lie within 10 to 17 um but the leaf buffer stands 30 to 40 um away from
+them, at a tap of the branch's H-tree (`clknet_3_6__leaf__055550_`: 15
+sinks within 17 um, 52 um with its buffer).
+
+As a common measure, `global_route` was run again in a separate session on
+each global-route database, with the slow corner, the flow's layer values
+and the SDC in the flow's mode, and every register and macro clock pin was
+read (the sign-off judges 60 ps at the typical corner, on extracted
+parasitics, which for these nets read higher than these estimates: R4's
+worst pin reads 97.3 ps there).
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - worst clock pin, SS, estimate
+     - pins over 60 ps
+     - of which macro clock pins
+   * - R5 (the flow of R4)
+     - 89.8 ps
+     - 133
+     - 10
+   * - T4
+     - 77.7 ps
+     - 64
+     - 10
+   * - T5
+     - 68.5 ps
+     - 50
+     - 10
+   * - T6
+     - 64.8 ps
+     - 10
+     - 10
+
+The macro clock pins read 63 to 65 ps here and pass at TT in R4 and R5.
+
+Trials T4, T5 and T6: split and moved leaves
+--------------------------------------------
+
+Each trial ran the tree and global-route stages of ORFS on R4's placement
+(which R5 repeats) with a changed tree script, and was judged at global
+route. In all three, the tree stage split each leaf net whose driver and
+sinks spread over 30 um into groups of sinks within 24 um (recursive
+bisection), moved the leaf buffer to the group nearest to it, fed a copy of
+the buffer at every other group's centre from the leaf buffer's input net,
+and regrouped the scan chains after that; the global-route stage skipped
+its own repair, read the SDC again on the global-route estimates, and
+repaired in two rounds (`flow/grt_post.tcl`). T4 copied the `BUFx24` leaf
+buffer; T5 used `BUFx6f` copies; T6, the flow of the commit that follows
+this record (its scripts differ from T6's only in comments), also moves the
+buffer of a leaf whose sinks lie within 24 um but whose buffer stands
+further off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's estimates)
+     - R5
+     - T4
+     - T5
+     - T6
+   * - leaves split or moved, copies
+     - none
+     - 173, 416
+     - 173, 416
+     - 190, 416
+   * - tree stage: setup / hold after repair (ps)
+     - +0.01 / +5.01
+     - +0.01 / +5.00
+     - +0.17 / +5.01
+     - +0.17 / +5.01
+   * - tree stage: hold buffers
+     - 3,245
+     - 3,654
+     - 3,413
+     - 3,409
+   * - global route, before repair: setup / hold (ps)
+     - -33.1 / -29.0
+     - -38.0 / -90.9
+     - -42.2 / -31.2
+     - -39.1 / -40.4
+   * - global route: hold buffers
+     - 2,272
+     - 3,750
+     - 2,965
+     - 4,300
+   * - global route, end: setup / hold (ps)
+     - +24.4 / +5.8
+     - -2.3 / +13.7
+     - +21.6 / +12.2
+     - +19.3 / +9.0
+   * - clock pins over 60 ps at SS, stage's own count
+     - not counted
+     - 65 (worst 97.0 ps)
+     - 63 (worst 82.7 ps)
+     - 10 (worst 64.7 ps, macro pins)
+
+R5's column is the stage's repair followed by its second round, as the flow
+of R4 ran; the trials' columns are the two rounds after the SDC is read
+again. The hold target after global route is 15 ps, which the trials' second
+rounds did not quite reach.
+
+T4's hold misses of -90.9 ps at the start of global route sat on scan
+inputs whose capture register hung below a parent net that had gained the
+copies. Probed on T4's tree database, `clknet_0__055393_` (one gated
+branch's root net, 8 loads in R4) had 20 loads after the split, 12 of them
+`BUFx24` copies at 2.1 to 2.7 fF each, spread over 32 x 55 um. With
+placement estimates the slew at its farthest loads was 63.6 to 86.9 ps; on
+the global route it was 268 to 306 ps, and the arrival at
+`clkbuf_3_5_0__055393_/A` moved from 204.8 to 297.5 ps, while the net's
+wire capacitance read 27.5 and 28.6 fF in the two. The same cause is the
+likeliest reading of trial T1's -184.4 ps (R4's record), where the copies
+were also `BUFx24`; T1's own database was not kept, so that was not probed.
+T5's smaller copies brought the start of global route back to R5's hold
+figure. The three leaves still over 60 ps after T5
+(`clknet_3_6__leaf__055550_`, `clknet_3_0__leaf__055394_`,
+`clknet_3_6__leaf__055394_`, 66.3 to 68.5 ps) had their 9 to 16 sinks within
+10 to 17 um, with the buffer 30 to 40 um off; T6 moves such buffers, and
+leaves only the ten macro clock pins over 60 ps at SS on the estimates.
+
+T6 costs 2,000 more hold buffers than R5 at global route (4,300 against
+2,272) and 416 buffer copies; its setup after global route is 5 ps
+lower. Whether the extracted slew at TT meets 60 ps, and what setup, hold
+and the insertion delay become after routing, is for the next full run.

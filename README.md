@@ -20,7 +20,9 @@ every mode and corner, signal slew, static IR (1.31% VDD, 1.74% VSS at the
 39.7 mW virus), DRC, LVS, the RTL-to-netlist check and mutants. The
 clock-pin slew is the one open class (97.3 ps at 84 clock pins against
 60 ps). The own clock check fails the 400 ps insertion target (433.1 ps).
-Each open item stands in
+The flow after 5f1fa29 splits long clock leaves, which on global-route
+estimates takes every register clock pin under 60 ps; it has not yet been
+through a whole `make signoff`. Each open item stands in
 signoff/pending with its figure and cause. The SRAM views are abstract and
 typical only, so every figure that passes through a macro (timing, power,
 drop) is an estimate.
