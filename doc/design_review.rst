@@ -263,16 +263,3 @@ named cases printed inside them (`case NAME`).
        their implant layers alone, for setup, slew and hold; no cell moves and
        no wire changes. It also renames a cell that shares a net's name.
      - runs/closure-r4.rst (R3's database: setup -18.3 to +7.1 ps); run R4
-   * - 29
-     - Every clock pin over the slew limit hangs on a long leaf net, which
-       the global router routes on M2 and M3 because it keeps only the clock
-       nets that drive no register on the clock layers; an earlier leaf split
-       hung `BUFx24` copies on the parent nets, whose far loads then read up
-       to 306 ps of slew on the global route.
-     - high
-     - After the tree, each leaf over 30 um is split into groups within
-       24 um with `BUFx6f` copies fed from the parent net, far leaf buffers
-       move to their sinks, and the SDC is read again after global route
-       before repair.
-     - runs/closure-r5.rst, trial T6 at global route (register clock pins
-       over 60 ps at SS, estimated: 133 to 0); not yet through sign-off

@@ -424,26 +424,8 @@ Clock tree
 both trees after placement from clustered sinks. It puts the clock gates on
 one tree and the registers that `clk` reaches directly on another, and
 balances the two with delay buffers at their roots. Leaf clusters are held to
-16 sinks within 30 um, so that no leaf net spans a slice channel.
-
-The global router holds only the clock nets that drive no register to the
-clock layers, so a leaf net routes on the signal layers, mostly on M2 and
-M3, whose resistance is two to four times that of M4 to M7. In run R4 every
-clock pin over the 60 ps slew limit sat on a leaf net whose driver and sinks
-spread over more than 34 um of half perimeter, while no leaf net within
-30 um passed 42.2 ps. Such leaves come from small gated branches, whose
-registers lie along a slice channel and which the builder does not cluster,
-and from leaf buffers that stand at a tap of a branch's H-tree 30 to 40 um
-from their sinks. After the tree, each leaf net whose driver and sinks
-spread over 30 um is cut by recursive bisection into groups of sinks within
-24 um. The leaf buffer moves to the centre of the group nearest to it, and
-each other group gets a `BUFx6f` at its centre, fed from the buffer's input
-net, which then drives no register and is routed on the clock layers. The
-copies are smaller than the `BUFx24` leaf buffers because they load that
-net: with `BUFx24` copies, a gated branch's root net read up to 306 ps of
-slew at its far loads on the global route against 87 ps on placement
-estimates. The scan chains are regrouped by the leaf nets that result. The
-plan's trunk along the macro row is not drawn by script. Each macro clock pin is
+16 sinks within 30 um, so that no leaf net spans a slice channel. The plan's
+trunk along the macro row is not drawn by script. Each macro clock pin is
 driven by the clock gate in its wrapper, so the macros hang on the tree of
 clock gates beside the registers of their slices. A macro clock pin is the
 only load of its gate, so the gate is sized from `ICGx1` to `ICGx4` after the
@@ -487,10 +469,7 @@ as a limit on the router.
 The constraints are read again once the tree is built, so that the
 port delays count from the mean clock arrival, and setup and hold are then
 repaired at the slow and fast corners with a hold margin of 5 ps on
-placement estimates. After global route the constraints are read once more,
-on the global-route estimates, since the register at the mean arrival that
-the port delays refer to is found anew with each set of parasitics, as the
-sign-off finds it on the extraction. Repair then works to a setup margin of
+placement estimates. After global route, repair works to a setup margin of
 30 ps, a hold margin of 15 ps and a slew margin of 25%, in two rounds. These
 margins come from run R3's database, where the extracted hold slack at the
 fast corner fell below the global-route estimate by 12.5 ps or more at 1% of

@@ -75,9 +75,6 @@ export SLEW_MARGIN = 25
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(CLAT_ROOT)/flow/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CLAT_ROOT)/flow/grt_post.tcl
-# The stage's own repair would time the ports against the tree stage's
-# reference registers; grt_post.tcl reads the SDC again and repairs instead.
-export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

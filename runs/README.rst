@@ -319,23 +319,23 @@ tree, where hold is not meaningful. Cell area leaves out the macros.
      - `closure-r5.rst`
    * - T5
      - as T4 with BUFx6f copies
-     - global route, then routing and sign-off
-     - +21.6 (estimates)
+     - GDS and sign-off (SIGNOFF FAIL: clocks, with port skew; rebuilt)
+     - +17.7 (sign-off, func SS)
      - 0
-     - +12.2 (FF, estimates)
+     - +0.009 (FF)
      - 0
-     - see record
-     - not read
-     - not read
+     - 0 router faults, DRC passed
+     - 73,757 cells, 10 macros
+     - 11,765
      - `closure-r5.rst`
    * - T6
-     - as T5, and leaf buffers moved to their sinks (the flow after 5f1fa29)
-     - global route, then routing and sign-off
+     - as T5, and leaf buffers moved to their sinks (c73a3f1, taken out again)
+     - global route; routing not finished when recorded
      - +19.3 (estimates)
      - 0
      - +9.0 (FF, estimates)
      - 0
-     - see record
+     - not routed
      - not read
      - not read
      - `closure-r5.rst`

@@ -42,7 +42,11 @@ Own checks: scan shift through all eight chains and memory BIST on the
 final netlist pass, the four-state reset check passes, SLVT 1.9%,
 utilization 49.5%; the clock check fails on `clk` insertion (433.1 ps
 against 400 ps, pending) and passes skew (98.2 ps), `ctl_clk` and every
-macro lead (103.1 to 123.7 ps).
+macro lead (103.1 to 123.7 ps). `make handoff` passed (every view and
+read-back, the drop at 1.25 times the virus power, the drop maps and the
+power by group). The whole invocation took 3 hours 10 minutes, from 18:55
+to 22:06, and ended with make's error status, since the verdict is not PASS
+and the clock check failed.
 Why the clock leaves miss slew
 ------------------------------
 
@@ -111,10 +115,11 @@ the buffer at every other group's centre from the leaf buffer's input net,
 and regrouped the scan chains after that; the global-route stage skipped
 its own repair, read the SDC again on the global-route estimates, and
 repaired in two rounds (`flow/grt_post.tcl`). T4 copied the `BUFx24` leaf
-buffer; T5 used `BUFx6f` copies; T6, the flow of the commit that follows
-this record (its scripts differ from T6's only in comments), also moves the
-buffer of a leaf whose sinks lie within 24 um but whose buffer stands
-further off.
+buffer; T5 used `BUFx6f` copies; T6 also moves the buffer of a leaf whose
+sinks lie within 24 um but whose buffer stands further off. T6's scripts
+were committed as the flow in c73a3f1 (they differ from T6's only in
+comments) and taken out again once T5's sign-off showed the port skew miss
+below.
 
 .. list-table::
    :header-rows: 1
@@ -185,5 +190,56 @@ leaves only the ten macro clock pins over 60 ps at SS on the estimates.
 
 T6 costs 2,000 more hold buffers than R5 at global route (4,300 against
 2,272) and 416 buffer copies; its setup after global route is 5 ps
-lower. Whether the extracted slew at TT meets 60 ps, and what setup, hold
-and the insertion delay become after routing, is for the next full run.
+lower.
+
+T5 through routing and sign-off
+-------------------------------
+
+T5's global-route database was routed, ECO'd and signed off with
+`make signoff` in the trial's own folder (stages up to global route taken as
+done, 7 threads, not a clean checkout). Detailed route ended with 0
+violations. The ECO swapped 36 cells to SLVT on its own extraction (setup
++1.6 to +17.7 ps). The sign-off::
+
+   SIGNOFF FAIL clat (not signed off): 28 passed; failed: clocks, rebuilt
+   FAIL  clocks   15 of 24 items passed
+         fail port_skew/func/SS/clk: 0.06571 ns (at most 0.05),
+         u_upstream.beat_data[44]$_DFF_P_/CLK at 0.4345, mean 0.3688; 36 of 316 port registers over
+         fail slew/func/TT: 78.478 ps (at most 60), frag_write_block[3]$_DFFE_PP_/CLK; 20 of 14201 pins over
+   FAIL  rebuilt  1 of 4 items passed (R4's Liberty views against T5's)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - R5
+     - T5
+   * - clock-pin slew at TT
+     - 97.3 ps at 84 pins
+     - 78.5 ps at 20 pins
+   * - port skew of `clk` at SS (limit 50 ps)
+     - 46.3 ps
+     - 65.7 ps at 36 of 316 port registers
+   * - setup, func SS
+     - +9.4 ps
+     - +17.7 ps
+   * - hold at FF / TT / SS
+     - +0.007 / +15.6 / +26.2 ps
+     - +0.009 / +8.7 / +15.4 ps
+   * - placed cells, cell area
+     - 72,320, 11,628 um2
+     - 73,757, 11,765 um2
+   * - power, static drop
+     - 39.73 mW, VSS 1.74%
+     - 40.16 mW, VSS 1.75%
+
+Signal slew, DRC, LVS, routing, IR and every other check passed in T5 as
+in R5. The port skew miss comes from the copies: the late port register
+`u_upstream.beat_data[44]` hangs on `clknet_leaf_124_clk_regs`, whose input
+net `clknet_5_26_0_clk_regs` carries 13 loads after the split, 5 of them
+copies, so that every leaf below it arrives later than the tree builder
+balanced it for. The split therefore needs the copies' load taken out of
+the parent net (a buffer of its own in front of the copies, or a rebalance
+after the split) before it can enter the flow; T6 was committed as the flow
+before T5's sign-off was read and was taken out again for this reason.
+Trial T6 was still in detailed route when this record was written.

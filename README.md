@@ -20,9 +20,7 @@ every mode and corner, signal slew, static IR (1.31% VDD, 1.74% VSS at the
 39.7 mW virus), DRC, LVS, the RTL-to-netlist check and mutants. The
 clock-pin slew is the one open class (97.3 ps at 84 clock pins against
 60 ps). The own clock check fails the 400 ps insertion target (433.1 ps).
-The flow after 5f1fa29 splits long clock leaves, which on global-route
-estimates takes every register clock pin under 60 ps; it has not yet been
-through a whole `make signoff`. Each open item stands in
+Each open item stands in
 signoff/pending with its figure and cause. The SRAM views are abstract and
 typical only, so every figure that passes through a macro (timing, power,
 drop) is an estimate.
@@ -76,9 +74,10 @@ crossings and constraints pass in sign-off. `make handoff` writes every hand-off
 
 Open (signoff/pending): clock-pin slew on long clock leaf nets, which the
 global router routes on M2 and M3 (97.3 ps at 84 pins in R5; clustering, a
-first leaf split, SLVT leaf buffers and a post-route leaf ECO were tried,
-and the flow after 5f1fa29 splits and moves leaves with smaller copies,
-judged so far at global route); the clock insertion delay of 433.1 ps
+first leaf split, SLVT leaf buffers and a post-route leaf ECO were tried;
+a split with smaller copies, trial T5, reached 78.5 ps at 20 pins in its
+sign-off but broke the port skew limit, and is not in the flow); the clock
+insertion delay of 433.1 ps
 against the own 400 ps target. The plan's
 scripted trunk along the macro row is not built, and the instance count
 stands above the plan's estimate. Hold at FF passes by 0.007 ps in R5, on a
