@@ -376,3 +376,16 @@ tree, where hold is not meaningful. Cell area leaves out the macros.
      - not read
      - not read
      - `clock-leaves.rst`
+   * - T14
+     - R5's placement, outlying registers moved or buffered, then long
+       leaves split behind their buffer (9499d02); variants read on R5's
+       tree database
+     - clock tree, then a global-route reading without repair
+     - -29.2 (reading, before repair)
+     - not read
+     - -17.5 (SS reading, before repair)
+     - not read
+     - not routed
+     - not read
+     - not read
+     - `clock-leaves.rst`

@@ -1,5 +1,5 @@
-Clock leaves split behind their buffer: trials T7 to T12
-========================================================
+Clock leaves: trials T7 to T14
+==============================
 
 Trials T4 to T6 (`closure-r5.rst`) split each leaf net over 30 um into groups
 with a copy of the leaf buffer at each group, fed from the leaf buffer's
@@ -273,3 +273,144 @@ routed. Next steps that this record
 supports: take the rule off the split leaves' nets, compare the trunk nets'
 global routes in R5 and T12 to find why the root net grew, and treat the latest leaf
 by moving its buffer instead of adding a stage.
+
+
+T14: outlying registers first, then the split
+---------------------------------------------
+
+Reading R5's final database with its extracted parasitics (the flow's SPEF,
+per leaf net: largest clock-pin slew at TT, latest arrival at SS) showed
+where the long leaves sit. Every leaf net over 45 ps at TT but one clocks a
+gated branch, and those arrive 32 to 83 ps before the latest register; the
+exception is `clknet_leaf_151_clk_regs` (60.4 ps), the second latest leaf
+of the free register tree. The leaves that T12's stage had made the latest
+(`clknet_leaf_151`, `140`, `142_clk_regs`) are free leaves that were late
+already. The placement of the two latest leaves:
+
+- `clknet_leaf_228_clk_regs`: eleven sinks within 10 um of the leaf
+  buffer, and `u_downstream.u_buffer.u_beat_buffer.compare_data`, the latest
+  register of R5, 59 um away.
+- `clknet_leaf_151_clk_regs`: fourteen sinks within 10 um of the leaf
+  buffer, and `u_upstream.u_translate.count[1]` and `bist_clear` 34 and 44
+  um away.
+
+So a long leaf is often a short leaf with a few outlying sinks, which the
+tree builder's clustering left there. The script of T14
+(`flow/clock_leaves.tcl` as in 9499d02) first moves each register more than
+20 um from its leaf buffer to the nearest leaf buffer of the same branch
+(same clock gate or port above, same number of inversions) that is at most
+half as far and within 20 um, whose registers arrive no later, and whose
+pins stay within 30 um; port registers do not move and no register moves
+onto a port leaf. On a leaf within 30 ps of the latest register, outliers
+that no leaf takes get a `BUFx12f` of their own, fed from the leaf buffer's
+input net (same stage count). Then every leaf still over 30 um is split as
+in T12, and the global-route stage's pre-route script takes the
+double-spacing rule off the split leaves' nets (T13).
+
+Variants were judged in a faster loop than T7 to T12's: R5's tree
+database (after the tree stage's repairs, so the script ran after them,
+where the flow runs it before), the variant, detailed placement, the flow's
+pre-route script and one `global_route` without repair, read at SS as in
+the table above (4 threads, about four minutes each). The figures are
+single readings; variants that differ little moved the port skew by up to
+40 ps, so the loop ranks causes, not settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - worst register clock pin (SS)
+     - flop spread
+     - port skew
+   * - R5's tree, unchanged (the loop repeats the reading above)
+     - 84.9 ps
+     - 102.2 ps
+     - 44.0 ps
+   * - outliers moved, nothing split
+     - 134.8 ps (`write_data_queue[1][50]` of slice 5)
+     - 104.2 ps
+     - 44.6 ps
+   * - outliers moved; leaves within 25 or 30 ps of the latest neither
+       split nor given outlier buffers (four readings)
+     - 60.3 to 77.6 ps (`u_downstream.u_parser.last_index`)
+     - 82.4 to 120.8 ps
+     - 28.0 to 51.5 ps
+   * - as above with outlier buffers (`BUFx6f` or `BUFx12f`; three
+       readings)
+     - 66.9 to 72.7 ps (slice 5 `entry_data`, `frag_write_block`)
+     - 94.9 to 109.9 ps
+     - 35.6 to 56.1 ps
+   * - as above, late leaves also cut into copies of their buffer fed
+       from its input net (three readings)
+     - 42.7 to 62.8 ps
+     - 116.5 to 135.8 ps
+     - 49.8 to 62.9 ps
+   * - outliers moved, outlier buffers, every long leaf split, none
+       undone
+     - 57.6 ps
+     - 113.7 ps
+     - 39.4 ps
+   * - T14: as above, splits that make a new latest register undone (11)
+     - 57.6 ps (`u_regfile.awready_q`, `ctl_clk`)
+     - 89.9 ps
+     - 31.4 ps
+   * - T14 with outlier buffers on leaves within 40 or 50 ps of the latest,
+       or with outliers from 15 um (three readings)
+     - 46.8 to 56.8 ps
+     - 103.2 to 133.6 ps
+     - 34.7 to 72.8 ps
+   * - T14 after removing two or all four of the delay buffers at the
+       register tree's root
+     - 49.8 to 55.0 ps
+     - 147.5 to 196.9 ps
+     - 52.4 to 88.7 ps
+
+Every reading also counts the ten macro clock pins at 63 to 65 ps at SS,
+which pass at TT in R4 and R5. What the loop showed:
+
+- Copies of a leaf buffer fed from its input net load that net, and the
+  other leaves under it come later: every such reading missed the port
+  skew limit or came within 0.2 ps of it (as T5 did after routing).
+- Leaving late leaves whole keeps long gated leaves, such as those of the
+  parser's gated branch, whose outliers no leaf of the branch takes (seven
+  `last_index` registers 57 to 62 um from their leaf buffer).
+- The four delay buffers at the register tree's root balance the free
+  tree against the gated ones: without them the earliest register came
+  about 70 ps earlier while the parser's gated branch stayed the latest
+  (489 ps), so they stay.
+
+The flow's script (9499d02) then ran in the flow's own tree stage on R5's
+placement (8 threads, trial folder, not a clean checkout): 119 outliers
+moved, 102 on 37 buffers of their own, 144 leaves split with 444 group
+buffers, 5 port leaves kept, 11 splits undone, 3,263 hold buffers in the
+stage's repair (R5 3,245). The same global-route reading of that stage's
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading (SS)
+     - R5
+     - T14
+   * - worst register clock pin
+     - 84.9 ps, 122 registers over 60 ps
+     - 55.6 ps (`write_data_queue[1][4]` of slice 4), none over 60 ps
+   * - flop spread
+     - 102.2 ps
+     - 102.7 ps (latest `u_table.g_slice[0].u_slice.insert_entry[45]` on
+       `clknet_leaf_228_clk_regs`)
+   * - port skew
+     - 44.0 ps
+     - 37.9 ps
+   * - setup / hold before repair
+     - -38.5 / -16.8 ps
+     - -29.2 / -17.5 ps
+
+Of the leaves left long, nine of the eleven undone splits span 30 to 34 um,
+where R4 and R5 read at most 42 ps at TT on leaves under 34 um; two are
+leaves of the parser's gated branch (`clknet_2_2_0__055623_`, 46 um, and
+`clknet_2_3_0__055623_`, 78 um), which read under 46 ps here and under 45
+ps at TT in R5, and which are the likeliest to miss if routed on M2 and M3.
+The latest register is now on `clknet_leaf_228_clk_regs` itself, whose
+buffer hangs 60 um from its parent's, so the own insertion target stays
+as far off as in R5. T14 is the flow of the clean run R6.
