@@ -1,7 +1,3 @@
-# Long leaf nets are split first, so that the scan chains are regrouped by
-# the leaves that the tree ends with.
-source $::env(CLAT_ROOT)/flow/clock_leaves.tcl
-
 source $::env(CLAT_ROOT)/flow/scan_reorder.tcl
 
 # macro clock gates
