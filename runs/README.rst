@@ -389,3 +389,27 @@ tree, where hold is not meaningful. Cell area leaves out the macros.
      - not read
      - not read
      - `clock-leaves.rst`
+   * - R6
+     - `make signoff` on a clean clone of 9499d02 (T14's flow), 8 threads;
+       stopped in detailed routing
+     - global route
+     - -45.6 (estimates)
+     - not read
+     - -6.3 (FF, estimates)
+     - 0
+     - not routed
+     - not read
+     - not read
+     - `clock-leaves.rst`
+   * - T15
+     - R5's placement, T14 with outlier buffers on the free tree only;
+       tree and global-route stages at 6 threads
+     - global route (routing and sign-off in progress)
+     - +25.3 (estimates)
+     - not read
+     - +1.6 (FF, estimates)
+     - 0
+     - not routed
+     - not read
+     - not read
+     - `clock-leaves.rst`

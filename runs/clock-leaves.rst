@@ -413,4 +413,82 @@ leaves of the parser's gated branch (`clknet_2_2_0__055623_`, 46 um, and
 ps at TT in R5, and which are the likeliest to miss if routed on M2 and M3.
 The latest register is now on `clknet_leaf_228_clk_regs` itself, whose
 buffer hangs 60 um from its parent's, so the own insertion target stays
-as far off as in R5. T14 is the flow of the clean run R6.
+as far off as in R5. T14 was the flow of the clean run R6.
+
+R6: T14 from a clean clone, stopped after global route
+------------------------------------------------------
+
+Run R6 was `make signoff NUM_CORES=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`
+on a clean clone of 9499d02. Synthesis and placement repeated R5's, and the
+tree stage repeated T14's trial exactly (119 outliers moved, 102 on 37
+buffers of their own, 144 leaves split with 444 group buffers, 11 splits
+undone). Its global-route stage (the flow's, with repair) ended far from
+R5's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global-route stage, estimates
+     - R5
+     - R6 (T14)
+   * - setup repair: first violating endpoints, worst at the start
+     - 237, -33.1 ps
+     - 570, -90.2 ps
+   * - worst setup slack at the stage's end
+     - +24.4 ps
+     - -45.6 ps (`u_downstream.u_buffer.u_beat_buffer.u_write_clock_gate`
+       enable)
+   * - hold: worst at the start of the first repair, buffers inserted
+     - -29.0 ps, 2,272
+     - -71.6 ps, 4,933
+   * - worst hold slack at the stage's end
+     - +5.8 ps
+     - -6.3 ps
+
+The first hold repair ran some 3,400 passes, most of them with one worst
+endpoint, `u_downstream.u_parser.last_index[3]` (scan input), before it
+reached its margin. Read on the tree
+database after a fresh global route at SS and FF, the cause is the outlier
+buffers of the parser's gated branch: they hang on the clock gate's output
+net (`clknet_0__055623_`, 14 loads, 52 fF), far from its driver, and each
+took 62 to 79 ps at SS including that net's wire. `last_index[2]` reached
+its clock pin at 439.9 ps through one of them, about 35 ps later than its
+leaf had clocked it, which cost setup on the paths it starts (into
+`u_downstream.u_buffer.last_marker[84]` and the write clock gate's enable),
+and `last_index[3]`, clocked at 296 ps at FF, took its scan input from
+`u_table.g_slice[4].u_slice.return_queue[0][18]`, clocked at 220 ps (hold
+-23.4 ps on that reading). R6 was stopped in detailed routing, at 08:39,
+since the global-route stage had left setup 45.6 ps short on estimates that
+read about 30 ps better than the extraction, and the flow went back to
+7f938ea's (983448e). No routing, views or sign-off of R6 exist.
+
+T15: outlier buffers on the free tree only
+------------------------------------------
+
+T15 is T14 with outlier buffers only where the branch is the free register
+tree (the branch's top net is the `clk` or `ctl_clk` port's). The parser's
+outliers then stay on their leaves, which are split or left whole like any
+other. In the fast loop on R5's tree it read register clock pins at most
+57.6 ps, flop spread 92.8 ps and port skew 43.2 ps; without any outlier
+buffer, `compare_data` stayed on `clknet_leaf_228_clk_regs` and read 73.5
+ps of slew and 128.8 ps of flop spread.
+
+Trial T15 ran the flow's tree and global-route stages on R5's placement at
+6 threads (trial folder, not a clean checkout): 119 outliers moved, 37 on 18
+buffers of their own, 149 leaves split with 463 group buffers, 5 port leaves
+kept, 10 splits undone; 3,259 hold buffers in the tree stage (R5 3,245).
+Its global-route stage ended at setup +25.3 ps and hold +1.6 ps on
+estimates (R5 +24.4 and +5.8 ps), with 368 hold buffers there (R5 2,272);
+the first hold repair stopped at -29.7 ps on
+`u_table.u_core.return_select[7]` (scan input), and the second round ended at
++1.6 ps. The global-route reading of its tree database (the flow's pre-route
+script, no repair, SS) read register clock pins at most 58.4 ps, flop spread
+106.3 ps and port skew 52.4 ps with 2 of 302 port registers over 50 ps
+(`u_upstream.beat_data[44]`), so the port skew limit is at risk again.
+
+A probe on top of T15 in the fast loop hung the buffers of the port leaves
+that read more than 15 ps after the mean on placement estimates (eight:
+`clknet_leaf_118` to `122`, `139`, `144` and `178_clk_regs`) one level
+higher in the tree: port skew 43.2 to 35.4 ps, but the flop spread rose
+from 92.8 to 124.7 ps, since the extra loads on `clknet_3_6_0_clk_regs`
+delayed the latest leaves under it. It is not in any flow.
