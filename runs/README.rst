@@ -404,12 +404,13 @@ tree, where hold is not meaningful. Cell area leaves out the macros.
    * - T15
      - R5's placement, T14 with outlier buffers on the free tree only;
        tree and global-route stages at 6 threads
-     - global route (routing and sign-off in progress)
-     - +25.3 (estimates)
-     - not read
-     - +1.6 (FF, estimates)
+     - GDS and sign-off (SIGNOFF FAIL: slack, with hold at FF, and
+       clocks, with port skew; clock-pin slew passed)
+     - +6.9 (ECO stage, SS)
      - 0
-     - not routed
-     - not read
-     - not read
+     - -12.2 (FF)
+     - 0
+     - 0 router faults, DRC passed
+     - 73,750 cells, 10 macros
+     - 11,771
      - `clock-leaves.rst`

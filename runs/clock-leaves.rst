@@ -492,3 +492,75 @@ that read more than 15 ps after the mean on placement estimates (eight:
 higher in the tree: port skew 43.2 to 35.4 ps, but the flop spread rose
 from 92.8 to 124.7 ps, since the extra loads on `clknet_3_6_0_clk_regs`
 delayed the latest leaves under it. It is not in any flow.
+
+T15 through routing and sign-off
+--------------------------------
+
+The trial folder was then taken through `make final` (stages up to global
+route taken as done by their digests), `make handoff HANDOFF_PARTS=views
+HANDOFF_VIEWS=views` and `make signoff NUM_CORES=8 SIGNOFF_JOBS=14`, at 8
+threads from detailed routing on, beside the project's shared folder. It is
+not a clean checkout, and its tree and global-route stages ran at 6
+threads. The ECO stage read setup +6.9 ps at SS and hold -12.2 ps at FF (9
+endpoints) before and after its swaps, and swapped no cell. The sign-off::
+
+   SIGNOFF FAIL clat (not signed off): 28 passed; failed: slack, clocks;
+   not applicable: frozen, antenna, levels, faults
+         fail hold/func/FF: -0.012184 ns (at least 0), reg_table_toggle$_SDFFE_PP0P_/QN
+         to u_control.table_toggle_seen$_DFF_P_/D; 8 of 29493 endpoints miss
+         fail port_skew/func/SS/clk: 0.056346 ns (at most 0.05),
+         u_upstream.beat_data[44]$_DFF_P_/CLK at 0.417, mean 0.3607; 44 of 316 port registers over
+         pass slew/func/TT: 44.126 ps (at most 60), frag_write_data[37]$_DFFE_PP_/CLK; 0 of 14201 pins over
+         fail pending/slew/func/TT: nothing fails under the pending row
+
+(the same in shift and bist, where the port skew limit applies; port skew
+53.2 ps at TT and 51.4 ps at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - R5
+     - T12
+     - T15
+   * - clock-pin slew at TT
+     - 97.3 ps at 84 pins
+     - 106.4 ps at 1 pin
+     - 44.1 ps, no pin over
+   * - port skew of `clk` at SS (limit 50 ps)
+     - 46.3 ps, 0 of 316 over
+     - 61.0 ps, 28 of 316 over
+     - 56.3 ps, 44 of 316 over
+   * - hold at FF
+     - +0.007 ps
+     - +0.7 ps
+     - -12.2 ps (8 endpoints, a `ctl_clk` to `clk` copy)
+   * - placed cells, cell area
+     - 72,320, 11,628 um2
+     - 73,562, 11,761 um2
+     - 73,750, 11,771 um2
+   * - power at the virus, static drop VDD / VSS
+     - 39.73 mW, 1.31% / 1.74%
+     - 40.09 mW, 1.32% / 1.75%
+     - 40.01 mW, 1.32% / 1.75%
+
+Setup, signal slew, IR, DRC, LVS, routing, the rebuilt views (renewed in
+the folder before the run) and the other checks passed. Own checks: scan
+shift through all eight chains and memory BIST on the final netlist, the
+four-state reset check, SLVT (1.9%) and utilization (50.1%) pass; the clock
+check failed without a figure, because `clkbuf_leaf_26_clk_regs` drives a
+net with no other pin: the outlier step moved every register of that leaf
+to other leaves and left its buffer. That is a fault of the script (an
+emptied leaf's buffer should go), found here and not mended.
+
+So the outlier step and the split clear the clock-pin slew class after
+routing for the first time, but as built they cost the port skew limit,
+which R5 meets, and the hold margin at FF, which R5 met by 0.007 ps; the
+flow on the main line stays that of 7f938ea. The port registers that set the
+skew, `u_upstream.beat_data` on `clknet_leaf_120` to `124_clk_regs`, arrive
+latest; the probe above shows that moving them up trades
+port skew against the flop spread, so balancing the port leaves is the
+next step this record supports, with the emptied leaf buffer removed and
+the `ctl_clk` copy's hold margin restored.
+
+.. image:: t15-final.png

@@ -78,8 +78,11 @@ first leaf split, SLVT leaf buffers and a post-route leaf ECO were tried;
 a split with smaller copies, trial T5, reached 78.5 ps at 20 pins in its
 sign-off but broke the port skew limit; a split behind each leaf's own
 buffer, trial T12, left 1 pin over (106.4 ps) but the register tree's trunk
-came out longer and the port skew reached 61.0 ps against 50 ps; neither is
-in the flow, and both are recorded with the runs); the clock
+came out longer and the port skew reached 61.0 ps against 50 ps; moving
+outlying registers to nearer leaves before that split, trial T15, cleared
+the class in its sign-off (44.1 ps, no pin over) but missed port skew
+(56.3 ps) and hold at FF (-12.2 ps); none is in the flow, and all are
+recorded with the runs); the clock
 insertion delay of 433.1 ps
 against the own 400 ps target. The plan's
 scripted trunk along the macro row is not built, and the instance count
