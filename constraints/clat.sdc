@@ -31,6 +31,17 @@ create_clock -name ctl_clk -period $ctl_period [get_ports ctl_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The flow's repair keeps 20 ps more hold margin on paths between the two
+# clocks. The two trees share no buffer, so no pessimism is removed and every
+# error in the estimate of either tree counts in full: on trial T15's
+# database the control-to-core copies read +3.3 ps at the fast corner at the
+# end of the global-route stage and -12.2 ps in sign-off, and run R3 missed
+# by 11.7 ps on the same copies. Sign-off times them with the common 8 ps.
+if {$mode eq "flow"} {
+  set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks ctl_clk]
+  set_clock_uncertainty -hold 28 -from [get_clocks ctl_clk] -to [get_clocks clk]
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -425,7 +425,31 @@ both trees after placement from clustered sinks. It puts the clock gates on
 one tree and the registers that `clk` reaches directly on another, and
 balances the two with delay buffers at their roots. Leaf clusters are held to
 16 sinks within 30 um, so that no leaf net spans a slice channel. The plan's
-trunk along the macro row is not drawn by script. Each macro clock pin is
+trunk along the macro row is not drawn by script.
+
+The tree builder still leaves long leaf nets, and the global router holds
+only the clock nets that clock no register to the clock layers, so a leaf
+net routes on the signal layers, mostly M2 and M3; in runs R4 and R5 the
+clock pins on such leaves reached 97 ps of slew at the typical corner. Two
+shapes make a leaf long. Some sinks lie 20 to 60 um from a leaf buffer that
+stands among its other sinks (in R5 the latest register, 59 um from its
+leaf buffer, set the skew over all registers), and small gated branches
+hang a few sinks on each leaf of a small tree, spread along a slice
+channel. After the tree, a script treats both. A register more than 20 um
+from its leaf buffer moves to a nearer leaf buffer of the same branch (the
+same clock gate or port above it, with the same number of inversions)
+whose registers arrive no later and whose pins then stay within 30 um; on
+a leaf within 30 ps of the latest register, an outlier that no leaf takes
+gets a buffer of its own fed from the leaf buffer's input net, which keeps
+its stage count. Then each leaf net whose pins still spread over 30 um is
+split: its sinks are cut into groups within 24 um, and each group gets a
+`BUFx6f` at its centre, driven by the leaf's buffer, so that the leaf's net
+drives buffers only and is routed on the clock layers, and the tree above
+it keeps its loads. The added stage costs 10 to 20 ps at the slow corner,
+so a leaf that clocks a register on a port path (held near the mean arrival
+by the port skew limit) keeps its shape, no register moves onto such a
+leaf, and a split that would make one of its registers later than the
+latest register before the splits is undone. Each macro clock pin is
 driven by the clock gate in its wrapper, so the macros hang on the tree of
 clock gates beside the registers of their slices. A macro clock pin is the
 only load of its gate, so the gate is sized from `ICGx1` to `ICGx4` after the

@@ -37,6 +37,7 @@ FLOW_CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb \
   $(FLOW_ROOT)/flow/config.mk \
   $(FLOW_ROOT)/flow/set_rc.tcl \
   $(FLOW_ROOT)/flow/cts_post.tcl \
+  $(FLOW_ROOT)/flow/clock_leaves.tcl \
   $(FLOW_ROOT)/flow/scan_reorder.tcl
 FLOW_GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb \
   $(FLOW_ROOT)/flow/config.mk \

@@ -2,7 +2,11 @@
 # Leaf nets keep the default rule. With every clock net under a wider rule
 # and held to M5 and M6, the global router still overflowed after 30 extra
 # passes and dropped the rule net by net, while the trunk and branch nets
-# alone routed without overflow.
+# alone routed without overflow. The nets of split leaves (clock_leaves.tcl),
+# which drive only the group buffers, take the default rule too: with the
+# rule on them, the register tree's trunk nets came out longer in trial T12
+# (a global-route reading of its tree put about 12 of the 17 ps by which the
+# late port register moved on the rule).
 set block [ord::get_db_block]
 set leaves 0
 foreach net [$block getNets] {
@@ -10,7 +14,8 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [string match SDF* [$master getName]] || [string match ICG* [$master getName]]} {
+    if {[$master isBlock] || [string match SDF* [$master getName]] || [string match ICG* [$master getName]]
+        || [string match *_group* [[$iterm getInst] getName]]} {
       $net setNonDefaultRule NULL
       incr leaves
       break
