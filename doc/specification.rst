@@ -439,9 +439,12 @@ channel. After the tree, a script treats both. A register more than 20 um
 from its leaf buffer moves to a nearer leaf buffer of the same branch (the
 same clock gate or port above it, with the same number of inversions)
 whose registers arrive no later and whose pins then stay within 30 um; on
-a leaf within 30 ps of the latest register, an outlier that no leaf takes
-gets a buffer of its own fed from the leaf buffer's input net, which keeps
-its stage count. Then each leaf net whose pins still spread over 30 um is
+a leaf of a free register tree within 30 ps of the latest register, an
+outlier that no leaf takes gets a buffer of its own fed from the leaf
+buffer's input net, which keeps its stage count. On a gated branch that
+input net is the output of a one-times clock gate, which such buffers slowed
+by 62 to 79 ps in run R6, so outliers there stay on their leaf. A leaf buffer
+whose registers have all moved is removed. Then each leaf net whose pins still spread over 30 um is
 split: its sinks are cut into groups within 24 um, and each group gets a
 `BUFx6f` at its centre, driven by the leaf's buffer, so that the leaf's net
 drives buffers only and is routed on the clock layers, and the tree above
@@ -449,7 +452,19 @@ it keeps its loads. The added stage costs 10 to 20 ps at the slow corner,
 so a leaf that clocks a register on a port path (held near the mean arrival
 by the port skew limit) keeps its shape, no register moves onto such a
 leaf, and a split that would make one of its registers later than the
-latest register before the splits is undone. Each macro clock pin is
+latest register before the splits is undone.
+
+The tree's buffers and inverters are then swapped to their SLVT twins,
+which have the same outline and pins and about 12% less delay, so the
+insertion delay, the spread over the registers and the distance of the port
+registers from their mean all shrink by about that share. On run R5's tree
+with the leaf steps, a global-route reading at the slow corner put the
+latest register at 414.9 ps instead of 473.8 ps, the spread at 92.0 ps
+instead of 110.1 ps and the port registers within 38.5 ps of their mean
+instead of 49.2 ps. The clock gates stay LVT: with SLVT gates the gated
+registers came ahead of the free ones and the spread grew to 98.6 ps.
+
+Each macro clock pin is
 driven by the clock gate in its wrapper, so the macros hang on the tree of
 clock gates beside the registers of their slices. A macro clock pin is the
 only load of its gate, so the gate is sized from `ICGx1` to `ICGx4` after the
@@ -498,7 +513,12 @@ placement estimates. After global route, repair works to a setup margin of
 margins come from run R3's database, where the extracted hold slack at the
 fast corner fell below the global-route estimate by 12.5 ps or more at 1% of
 the endpoints and by 17 ps at 0.1%, and the extracted slew at pins that the
-estimate held at 318 to 320 ps read up to 26% higher.
+estimate held at 318 to 320 ps read up to 26% higher. Paths between `clk`
+and `ctl_clk` are repaired with 20 ps more hold uncertainty than sign-off
+uses (28 ps in the flow's constraints). The two trees share no buffer, so
+no pessimism is removed on those paths and the estimate errors of both trees
+count in full: on trial T15's database the control-to-core copies read
++3.3 ps at the fast corner after global route and -12.2 ps in sign-off.
 
 After detailed routing, an ECO stage reads the routed database with its own
 extraction at the slow, fast and typical corners and swaps threshold-voltage
@@ -555,8 +575,9 @@ typical-only macros. The one-cycle lookup spends about 240 ps in the bank
 victim choice and bypass, and 30 ps in setup, which leaves about 390 ps for
 clock skew and wire. Hold is checked at the fast corner with 8 ps of
 uncertainty. SLVT is held under 25% of the cells, and LVT is the base
-flavour. Synthesis maps to LVT alone, and only timing repair after the
-tree swaps cells on failing paths to SLVT.
+flavour. Synthesis maps to LVT alone. After the tree, its buffers and
+inverters go to SLVT, and timing repair swaps cells on failing paths to
+SLVT.
 
 Before routing, signal wires are estimated at 37.5 ohm and 0.218 fF per um
 of Steiner length, the figures of a routed run's extracted nets over 50 um,
