@@ -564,3 +564,70 @@ next step this record supports, with the emptied leaf buffer removed and
 the `ctl_clk` copy's hold margin restored.
 
 .. image:: t15-final.png
+
+T16: SLVT tree buffers, emptied leaves removed, crossing hold margin
+--------------------------------------------------------------------
+
+T16 mends the two faults that T15's sign-off showed in the script and adds
+two changes aimed at the port skew and hold misses. The outlier step now
+removes a leaf buffer whose registers have all moved, with the tree
+builder's dummy loads on its net. After the leaf steps, every buffer and
+inverter of the tree (those driving a clock net) takes its SLVT twin. In
+the flow's mode only, the constraints give the paths between `clk` and
+`ctl_clk` a hold uncertainty of 28 ps instead of 8 ps, so that the
+repairs after the tree and after global route leave 20 ps more on them:
+those paths share no tree buffer, so no pessimism is removed and both
+trees' estimate errors count in full. On T15's global-route database the
+copy that missed in sign-off, `reg_table_toggle` to
+`u_control.table_toggle_seen`, read +3.3 ps at FF with the flow's
+estimates and -16.7 ps with the wider uncertainty; 32 crossing endpoints
+read under 30 ps.
+
+The fast loop (R5's tree database, the variant, legalization, the flow's
+pre-route script, a global route and its estimates at SS, no repair, 4
+threads) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - latest register
+     - flop spread
+     - port skew
+     - clock pins over 60 ps at SS
+   * - T15 (as signed off, on R5's tree)
+     - 458.3 ps
+     - 92.8 ps
+     - 43.2 ps
+     - 10 (the macros)
+   * - T15 with emptied leaves removed (4 leaves)
+     - 473.8 ps
+     - 110.1 ps
+     - 49.2 ps
+     - 10 (the macros)
+   * - the same without any outlier buffer
+     - 475.9 ps
+     - 125.5 ps
+     - 48.5 ps
+     - 10 (the macros)
+   * - T16: emptied leaves removed, tree buffers and inverters SLVT
+       (2,623 cells)
+     - 414.9 ps
+     - 92.0 ps
+     - 38.5 ps
+     - 10 (the macros)
+   * - T16 with the clock gates SLVT too (2,966 cells)
+     - 414.9 ps
+     - 98.6 ps
+     - 43.3 ps
+     - 0
+
+Removing four emptied leaf buffers moved `clknet_leaf_228_clk_regs` and
+`clknet_leaf_234_clk_regs` 16.7 ps later on the global route, though none of
+the removed buffers shares their parent net; the readings of this tree move
+by 5 to 15 ps with small changes elsewhere, which is why each variant is
+read on a global route rather than judged from the change alone. The SLVT
+swap scales the whole tree by about 12%, which shrinks every absolute
+spread with it. With SLVT clock gates the gated registers came out ahead of
+the free ones, so the gates stay LVT. The macro clock pins (63 to 65 ps at
+SS) pass at TT as in R4 and R5.
