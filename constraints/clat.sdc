@@ -36,8 +36,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # error in the estimate of either tree counts in full: on trial T15's
 # database the control-to-core copies read +3.3 ps at the fast corner at the
 # end of the global-route stage and -12.2 ps in sign-off, and run R3 missed
-# by 11.7 ps on the same copies. Sign-off times them with the common 8 ps.
-if {$mode eq "flow"} {
+# by 11.7 ps on the same copies. Sign-off times them with the common 8 ps,
+# and so does the ECO after routing, which reads extracted parasitics and
+# sets clat_extracted.
+if {$mode eq "flow" && !([info exists ::clat_extracted] && $::clat_extracted)} {
   set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks ctl_clk]
   set_clock_uncertainty -hold 28 -from [get_clocks ctl_clk] -to [get_clocks clk]
 }

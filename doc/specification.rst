@@ -531,6 +531,24 @@ no cell moves and no wire changes. An earlier ECO that buffered and resized
 cells repaired every class on its own extraction in run R3, but the detailed
 route of its 1,671 changed nets did not converge.
 
+The same stage also swaps tree buffers back from SLVT to LVT, in two steps.
+The first holds the port registers within 47 ps of the mean arrival of all
+`clk` registers (3 ps inside the sign-off limit), measured as sign-off
+measures it, midway between early and late arrival at each corner. The
+tree's shape can leave a few port registers late, and no buffer above them
+can be made faster, so the mean is moved later instead: buffers above no
+port register that lies within 10 ps of the limit go to LVT, those above
+the most registers first, as long as each swap brings the latest port
+register closer to the mean, keeps every port register within the window
+on the early side, keeps setup and hold at their floors and keeps the
+latest register and the spread within 2 ps of the own clock targets below.
+In run R7 this would have taken `u_upstream.beat_data[44]` from 52.6 ps to
+about 48 ps after the mean with some 50 buffers. The second step meets a
+hold miss on a path with no SLVT data cell (in R7 a scan input fed
+straight from a register on an earlier leaf) by a later launch: the lowest
+SLVT buffer above the start register that is not also above the end
+register goes to LVT, under the same conditions.
+
 The own clock check holds the tree to three targets at the slow corner, with
 the derates of the constraints: an insertion delay of at most 400 ps at every
 register, which limits the pessimism of the 5% clock derates on a path

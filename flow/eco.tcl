@@ -54,6 +54,7 @@ foreach corner {slow fast typical} {
 # The SDC goes after the parasitics, so that its port delays count from the
 # registers' extracted mean arrival, as in sign-off.
 set ::clock_tree_built 1
+set ::clat_extracted 1
 source $::env(CLAT_SDC)
 step_done "read"
 
@@ -89,8 +90,9 @@ proc twin {master from to} {
   return [$::db findMaster [string range $name 0 end-[string length $from]]$to]
 }
 
-# Cells of the clock network are never swapped: the tree's arrivals stay as
-# built and judged.
+# Cells of the clock network are not swapped for setup, slew or data-path
+# hold: the tree's arrivals stay as built and judged, but for the launch
+# leaves below.
 proc clock_cell {inst} {
   set master [[$inst getMaster] getName]
   if {[string match ICG* $master]} {
@@ -246,6 +248,310 @@ for {set round 0} {$round < $rounds} {incr round} {
   }
 }
 step_done "hold swaps"
+
+proc worst_hold {} {
+  return [expr {min([sta::worst_slack -min -corner fast], [sta::worst_slack -min -corner typical],
+                    [sta::worst_slack -min -corner slow])}]
+}
+
+# port window
+# Sign-off holds every register on a port path within 50 ps of the mean clock
+# arrival of all the clock's registers, midway between early and late. The
+# tree's topology can leave a few port registers late (run R7:
+# u_upstream.beat_data[44], at the far end of a leaf that its branch reaches
+# through a detour, 52.6 ps after the mean at SS), and no cell above them can
+# be made faster, since the tree is SLVT. The mean is moved later instead:
+# tree buffers above no late port register go back to LVT, those above the
+# most registers first, while the late excess shrinks and no port register
+# falls out of the window early. Setup and hold keep their floors, and the
+# latest register and the spread stay within the own clock targets.
+set port_limit [setting ECO_PORT_WINDOW_PS 47.0]
+
+proc sequential_master {master} {
+  return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]}]
+}
+
+# registers that a data input reaches, or that reach a data output, through
+# logic alone
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach direction {INPUT OUTPUT} {
+    set todo {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] ne $direction} continue
+      if {[regexp {^(clk|ctl_clk|rst_n|ctl_rst_n|scan_en|scan_in.*|scan_out.*|test_mode)$} [$bterm getName]]} continue
+      lappend todo [$bterm getNet]
+    }
+    set seen {}
+    while {[llength $todo] > 0} {
+      set net [lindex $todo end]
+      set todo [lrange $todo 0 end-1]
+      if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+      dict set seen [$net getId] 1
+      foreach iterm [$net getITerms] {
+        if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[sequential_master [$inst getMaster]]} {
+          if {![string match ICG* [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
+            dict set registers [$inst getName] 1
+          }
+          continue
+        }
+        foreach next [$inst getITerms] {
+          if {$direction eq "INPUT" ? [$next isOutputSignal] : [$next isInputSignal]} {
+            lappend todo [$next getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+# midway between the early and late rising arrival at a clock pin, per corner
+proc mid_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> corner]} continue
+      dict lappend times $corner [$path arrival]
+    }
+    $paths finish
+  }
+  set found {}
+  dict for {corner values} $times {
+    dict set found $corner [expr {1e12 * ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+  }
+  return $found
+}
+
+# the mean arrival over the clock's registers, per corner
+proc clock_means {clock_pins} {
+  sta::worst_slack_cmd max
+  set sums {}
+  set counts {}
+  foreach pin $clock_pins {
+    dict for {corner time} [mid_arrival $pin] {
+      dict incr counts $corner
+      dict set sums $corner [expr {[dict exists $sums $corner] ? [dict get $sums $corner] + $time : $time}]
+    }
+  }
+  return [dict map {corner sum} $sums {expr {$sum / [dict get $counts $corner]}}]
+}
+
+# the largest late and early distance of the port registers from the mean,
+# over the corners
+proc port_window {means port_pins} {
+  set late -1e9
+  set early -1e9
+  foreach pin $port_pins {
+    dict for {corner time} [mid_arrival $pin] {
+      set late [expr {max($late, $time - [dict get $means $corner])}]
+      set early [expr {max($early, [dict get $means $corner] - $time)}]
+    }
+  }
+  return [list $late $early]
+}
+
+# latest and earliest late arrival at the slow corner, as the own clock check
+# reads them against its insertion and skew targets
+proc clock_extremes {clock_pins} {
+  set arrivals [lmap pin $clock_pins {get_property $pin arrival_max_rise}]
+  return [list [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::min {*}$arrivals]]
+}
+
+# the swaps below keep the tree within 2 ps of those targets
+proc clock_targets_kept {clock_pins latest_before skew_before} {
+  lassign [clock_extremes $clock_pins] latest earliest
+  set insertion_limit [expr {[setting CLOCK_MAX_INSERTION_PS 400.0] - 2.0}]
+  set skew_limit [expr {[setting CLOCK_MAX_SKEW_PS 100.0] - 2.0}]
+  return [expr {$latest <= max($latest_before, $insertion_limit)
+                && $latest - $earliest <= max($skew_before, $skew_limit)}]
+}
+
+set clock_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    lappend clock_pins $pin
+  }
+}
+set port_pins {}
+set port_names [port_registers]
+foreach name $port_names {
+  set pin [sta::find_pin $name/CLK]
+  if {$pin ne "NULL" && $pin ne "" && [lsearch -exact [get_name [get_property $pin clocks]] clk] >= 0} {
+    lappend port_pins $pin
+  }
+}
+set means [clock_means $clock_pins]
+lassign [port_window $means $port_pins] late early
+lassign [clock_extremes $clock_pins] latest_start earliest_start
+set skew_start [expr {$latest_start - $earliest_start}]
+puts "eco port window: [llength $port_pins] port registers of clk, latest [format %.1f $late] ps after the mean, earliest [format %.1f $early] ps before, limit $port_limit ps"
+
+if {$late > $port_limit} {
+  # tree buffers above each register clock pin of clk
+  set above {}
+  set late_leaves {}
+  foreach pin $clock_pins {
+    set net [[[sta::sta_to_db_inst [$pin instance]] findITerm [lindex [split [get_full_name $pin] /] end]] getNet]
+    set path {}
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      lappend path [$inst getName]
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+      }
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+    foreach name $path {
+      dict incr above $name
+    }
+    dict set paths_of [get_full_name $pin] $path
+  }
+  set guarded {}
+  foreach pin $port_pins {
+    lassign [port_window $means [list $pin]] pin_late pin_early
+    if {$pin_late > $port_limit - 10.0} {
+      foreach name [dict get $paths_of [get_full_name $pin]] {
+        dict set guarded $name 1
+      }
+    }
+  }
+  set candidates {}
+  dict for {name count} $above {
+    if {[dict exists $guarded $name]} continue
+    set inst [$block findInst $name]
+    if {![regexp {^(BUF|INV).*_SL$} [[$inst getMaster] getName]]} continue
+    lappend candidates [list $count $name]
+  }
+  set candidates [lsort -integer -decreasing -index 0 $candidates]
+  set window_swaps 0
+  foreach candidate [lrange $candidates 0 59] {
+    lassign $candidate count name
+    set inst [$block findInst $name]
+    set before [$inst getMaster]
+    set before_hold [worst_hold]
+    $inst swapMaster [twin $before SL L]
+    lassign [port_window [clock_means $clock_pins] $port_pins] new_late new_early
+    if {$new_late >= $late || $new_early > $port_limit || [worst_hold] < min($before_hold, $hold_margin)
+        || [sta::worst_slack -max -corner slow] < $setup_floor
+        || ![clock_targets_kept $clock_pins $latest_start $skew_start]} {
+      $inst swapMaster $before
+      continue
+    }
+    dict set swapped $name [$before getName]
+    incr window_swaps
+    puts "eco port window: $name ($count registers below) to LVT, latest [format %.1f $new_late] ps, earliest [format %.1f $new_early] ps"
+    set late $new_late
+    set early $new_early
+    if {$late <= $port_limit} break
+  }
+  puts "eco: $window_swaps tree buffers back to LVT for the port window"
+}
+step_done "port window"
+
+# hold: launch side of the tree back to LVT
+# A hold miss left on a path with no SLVT data cell, such as a scan input fed
+# straight from a register on an earlier leaf, is met by a later launch
+# instead: the lowest SLVT tree buffer above the start register that is not
+# also above the end register goes back to its LVT twin, which moves the
+# registers below it a few ps later. The swap stays only if the endpoint
+# gains, no corner's worst hold slack drops, setup stays above its floor and
+# the port registers stay in their window.
+proc clock_ancestors {inst} {
+  set found {}
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] == 0} {
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} break
+    lappend found $driver
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm CLK]
+    }
+  }
+  return $found
+}
+
+set launch_swaps 0
+for {set round 0} {$round < $rounds} {incr round} {
+  set changed 0
+  set ends 0
+  foreach corner {fast typical slow} {
+    # pin names and database cells only: a swap rebuilds the timing graph
+    # under the path objects
+    set misses {}
+    foreach end [sta::find_timing_paths -path_delay min -corner $corner -sort_by_slack \
+                   -group_path_count 100 -endpoint_path_count 1 -slack_max [expr {$hold_margin * 1.0}]] {
+      set end_pin [get_property $end endpoint]
+      lappend misses [list [get_full_name $end_pin] [sta::sta_to_db_inst [$end_pin instance]] \
+                           [sta::sta_to_db_inst [[get_property $end startpoint] instance]]]
+    }
+    foreach miss $misses {
+      lassign $miss end_name end_inst start_inst
+      incr ends
+      set end_pin [sta::find_pin $end_name]
+      if {$start_inst eq "NULL" || $end_inst eq "NULL"} continue
+      set shared {}
+      foreach inst [clock_ancestors $end_inst] {
+        dict set shared [$inst getName] 1
+      }
+      set buffer NULL
+      foreach inst [clock_ancestors $start_inst] {
+        if {[dict exists $shared [$inst getName]]} break
+        if {[regexp {^(BUF|INV).*_SL$} [[$inst getMaster] getName]]} {
+          set buffer $inst
+          break
+        }
+      }
+      if {$buffer eq "NULL"} continue
+      set before_hold [worst_hold]
+      set before_end [get_property [lindex [find_timing_paths -path_delay min -corner $corner -to $end_pin] 0] slack]
+      set before [$buffer getMaster]
+      $buffer swapMaster [twin $before SL L]
+      set after_end [get_property [lindex [find_timing_paths -path_delay min -corner $corner -to $end_pin] 0] slack]
+      set keep [expr {$after_end > $before_end && [worst_hold] >= min($before_hold, $hold_margin)
+                      && [sta::worst_slack -max -corner slow] >= $setup_floor}]
+      if {$keep} {
+        lassign [port_window [clock_means $clock_pins] $port_pins] new_late new_early
+        set keep [expr {$new_late <= max($late, $port_limit) && $new_early <= $port_limit
+                        && [clock_targets_kept $clock_pins $latest_start $skew_start]}]
+      }
+      if {!$keep} {
+        $buffer swapMaster $before
+        continue
+      }
+      dict set swapped [$buffer getName] [$before getName]
+      puts "eco hold launch: [$buffer getName] to LVT, $end_name [format %.1f $before_end] to [format %.1f $after_end] ps at $corner"
+      incr changed
+      incr launch_swaps
+    }
+  }
+  if {$ends == 0 || $changed == 0} {
+    break
+  }
+}
+puts "eco: $launch_swaps tree buffers on launch sides back to LVT"
+step_done "launch swaps"
 
 set to_slvt 0
 set to_lvt 0

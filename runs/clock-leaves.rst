@@ -631,3 +631,96 @@ swap scales the whole tree by about 12%, which shrinks every absolute
 spread with it. With SLVT clock gates the gated registers came out ahead of
 the free ones, so the gates stay LVT. The macro clock pins (63 to 65 ps at
 SS) pass at TT as in R4 and R5.
+
+R7: T16 from a clean clone
+--------------------------
+
+Run R7 was `make signoff NUM_CORES=8 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record`
+on a clean clone of 5dd3493 (T16's flow), in one invocation, from 11:45 to
+14:40 (another run shared the machine until 12:52). Its placement equals
+R5's byte for byte, so the tree stage started from the database that the
+fast loop reads. The tree stage moved 119 outlying registers, gave 37 more
+18 buffers of their own, removed 4 emptied leaf buffers, split 149 leaves
+with 463 group buffers (5 port leaves kept, 10 splits undone) and swapped
+2,616 tree cells to SLVT; `ctl_clk` needed 2 delay buffers (95.7 ps behind
+before), the macros came 90 to 106 ps ahead of the register mean without
+delay buffers, and repair inserted 3,940 hold buffers (R5 3,245; the wider
+crossing margin accounts for most of the difference). A global-route
+reading of the tree database read port skew 37.3 ps and register clock pins
+at most 64.6 ps at SS (the macros). The global-route stage ended at setup
++26.5 ps and hold +1.3 ps on estimates with no overflow (R5 +24.4 and
++5.8 ps), the detailed route at 0 violations, and the ECO stage found
+nothing to swap (setup +10.4 ps at SS, hold -0.5 ps at FF on its
+extraction).
+
+The sign-off::
+
+   SIGNOFF FAIL clat (not signed off): 26 passed; failed: slack, clocks, rebuilt;
+   not applicable: frozen, antenna, levels, faults, record
+         fail hold/func/FF: -0.000477 ns (at least 0), counter_value[22]$_DFF_P_/QN
+         to u_downstream.u_reasm.tick_count[28]$_SDFF_PP0_/SI; 1 of 29493 endpoints miss
+         fail port_skew/func/SS/clk: 0.052569 ns (at most 0.05),
+         u_upstream.beat_data[44]$_DFF_P_/CLK at 0.3681, mean 0.3156; 2 of 316 port registers over
+         fail pending/slew/func/TT: nothing fails under the pending row clat:clocks:slew/func/TT: remove the row
+
+The same hold and port skew misses stand in shift and bist (port skew
+51.5 ps at TT, 52.2 ps at FF). `rebuilt` failed because the committed views
+were still R5's; R7's own views are the ones a clean run of its flow
+rebuilds. The own checks passed: scan shift through all eight chains and
+memory BIST on the final netlist, the four-state reset check, SLVT 5.4%,
+utilization 50.2%, and the clock check with `clk` insertion 396.0 ps (the
+400 ps target met for the first time), skew 97.5 ps and macro leads of 82.9
+to 111.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - R5
+     - T15
+     - R7
+   * - clock-pin slew at TT
+     - 97.3 ps at 84 pins
+     - 44.1 ps, no pin over
+     - 42.7 ps, no pin over
+   * - port skew of `clk` at SS (limit 50 ps)
+     - 46.3 ps, 0 of 316 over
+     - 56.3 ps, 44 of 316 over
+     - 52.6 ps, 2 of 316 over
+   * - hold at FF
+     - +0.007 ps
+     - -12.2 ps (8 endpoints)
+     - -0.48 ps (1 endpoint, a scan input)
+   * - setup at SS
+     - +9.4 ps
+     - +6.9 ps
+     - +10.4 ps
+   * - `clk` insertion and skew (own check)
+     - 433.1 ps, 98.2 ps
+     - not read
+     - 396.0 ps, 97.5 ps
+   * - placed cells, cell area
+     - 72,320, 11,628 um2
+     - 73,750, 11,771 um2
+     - 73,952, 11,791 um2
+   * - power at the virus (clock network, leakage)
+     - 39.73 mW (10.26, 2.66)
+     - 40.01 mW
+     - 46.71 mW (17.16, 4.30)
+   * - static drop VDD / VSS
+     - 1.31% / 1.74%
+     - 1.32% / 1.75%
+     - 1.86% worst
+
+The SLVT tree costs 6.9 mW at the virus, almost all of it in the clock
+network's internal power and in leakage; the drop stays 0.54 points under
+its limit. The control-to-core copy that missed in T15 passed with its
+wider repair margin. The one hold miss is a scan input,
+`tick_count[28]`, fed straight from `counter_value[22]` on an earlier
+leaf (launch 215.9 ps, capture 266.0 ps at FF), which has no data cell
+that a threshold swap could slow. The late port registers are
+`u_upstream.beat_data[44]` and `[46]`, the two far sinks of
+`clknet_leaf_124_clk_regs` (buffer at x = 155.1 um, the two registers at
+x = 169.2 and 169.7 um), whose branch runs from the root down to y = 32 um
+and back up to the leaf at y = 72 um; every buffer above them is already
+SLVT, so they can only be brought within the limit by moving the mean.
