@@ -7,13 +7,17 @@
 # at the slow corner to SLVT, takes back any swap that makes a hold miss at
 # any corner, and swaps SLVT cells on paths that miss hold to LVT where setup
 # allows it. The drivers of nets with a pin over its slew limit go to SLVT
-# as well, whose faster edges take most such pins under the limit. Run R3
+# as well, whose faster edges take most such pins under the limit. Last,
+# buffers of the SLVT clock tree go back to LVT where that moves the mean
+# clock arrival towards late port registers, or delays the launch of a hold
+# miss that no data cell can take. Run R3
 # showed why the stage does not move or add cells: its
 # repair by buffering and resizing reached +13.0 ps, but the detailed route
 # of the 1,671 changed nets stalled at about 128 shorts on M2.
 #
 # ECO_SETUP_MARGIN_PS and ECO_HOLD_MARGIN_PS set the slack that the swaps
-# aim at; ECO_ROUNDS bounds each loop.
+# aim at, ECO_PORT_WINDOW_PS the port registers' distance from the mean;
+# ECO_ROUNDS bounds each loop.
 
 set started [clock seconds]
 proc step_done {name} {
