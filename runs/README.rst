@@ -414,3 +414,16 @@ tree, where hold is not meaningful. Cell area leaves out the macros.
      - 73,750 cells, 10 macros
      - 11,771
      - `clock-leaves.rst`
+   * - R7
+     - `make signoff` on a clean clone of 5dd3493 (T16: SLVT tree buffers,
+       wider crossing hold margin in the flow), 8 threads
+     - GDS and sign-off (SIGNOFF FAIL: slack, with hold at FF, clocks,
+       with port skew, and rebuilt, with R5's views; clock-pin slew passed)
+     - +10.4
+     - 0
+     - -0.48 (FF)
+     - 0
+     - 0 router faults, DRC passed
+     - 73,952 cells, 10 macros
+     - 11,791
+     - `clock-leaves.rst`
