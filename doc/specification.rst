@@ -542,8 +542,9 @@ the most registers first, as long as each swap brings the latest port
 register closer to the mean, keeps every port register within the window
 on the early side, keeps setup and hold at their floors and keeps the
 latest register and the spread within 2 ps of the own clock targets below.
-In run R7 this would have taken `u_upstream.beat_data[44]` from 52.6 ps to
-about 48 ps after the mean with some 50 buffers. The second step meets a
+On run R7's routed database (trial R7e) it took
+`u_upstream.beat_data[44]` from 52.6 ps to 47.9 ps after the mean at the
+worst corner with 50 buffers. The second step meets a
 hold miss on a path with no SLVT data cell (in R7 a scan input fed
 straight from a register on an earlier leaf) by a later launch: the lowest
 SLVT buffer above the start register that is not also above the end

@@ -427,3 +427,16 @@ tree, where hold is not meaningful. Cell area leaves out the macros.
      - 73,952 cells, 10 macros
      - 11,791
      - `clock-leaves.rst`
+   * - R7e
+     - R7's routed database, ECO and final stages of def4207, views
+       renewed, 8 threads
+     - GDS and sign-off (SIGNOFF FAIL on the stale slew rows of
+       signoff/pending only; every check passed)
+     - +7.1
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0 router faults, DRC passed
+     - 73,952 cells, 10 macros
+     - 11,791
+     - `clock-leaves.rst`

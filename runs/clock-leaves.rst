@@ -724,3 +724,76 @@ that a threshold swap could slow. The late port registers are
 x = 169.2 and 169.7 um), whose branch runs from the root down to y = 32 um
 and back up to the leaf at y = 72 um; every buffer above them is already
 SLVT, so they can only be brought within the limit by moving the mean.
+
+R7e: the ECO's tree steps on R7's routed database
+-------------------------------------------------
+
+The two misses of R7 are in the clock arrivals, and no data cell can take
+them, so the ECO stage gained two steps that swap tree buffers back to LVT
+(def4207, see the specification's clock section): a port window step that
+moves the mean arrival later until every port register lies within 47 ps
+of it, and a launch step that delays the start of a hold miss through the
+lowest SLVT buffer above its start register that is not above its end
+register. Both keep setup, hold, the port window and the own clock targets
+(latest register and spread within 2 ps of 400 and 100 ps). The ECO also
+times the clock crossings with sign-off's 8 ps of hold uncertainty, since
+it reads extracted parasitics.
+
+Trial R7e copied R7's build folder, took the stages up to detailed routing
+as done by their digests, and ran the ECO and final stages of def4207,
+`make handoff HANDOFF_PARTS=views HANDOFF_VIEWS=views` and `make signoff
+NUM_CORES=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record` (8 threads; not a clean
+checkout). The ECO read the port window as sign-off does (52.6 ps, the same
+figure as R7's sign-off) and swapped 50 buffers, from `clkbuf_1_1_0_clk`
+(5,771 registers below) to leaf buffers of the gated trees, to 47.9 ps; the
+launch step swapped `clkbuf_leaf_191_clk_regs` and `clkbuf_5_21_0_clk_regs`,
+which took `tick_count[28]` from -0.5 to +3.4 ps at FF. Setup at SS went
+from +10.4 to +7.1 ps.
+
+The sign-off gave SIGNOFF FAIL with 28 checks passing; the only fail was
+the clock check's three pending rows for clock-pin slew, which had nothing
+left under them (the rows left signoff/pending in 95dfa27)::
+
+   PASS  rebuilt      4 of 4 items passed
+   PASS  slack        54 of 54 items passed
+   FAIL  clocks       24 of 27 items passed
+         fail pending/slew/func/TT: nothing fails under the pending row clat:clocks:slew/func/TT: remove the row
+   port_skew/func/SS/clk: 0.036944 ns (at most 0.05), u_upstream.beat_data[44]$_DFF_P_/CLK at 0.368, mean 0.3311
+   port_skew/func/TT/clk: 0.042317 ns (at most 0.05)
+   port_skew/func/FF/clk: 0.047908 ns (at most 0.05)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - R7
+     - R7e
+   * - port skew of `clk`, worst corner (limit 50 ps)
+     - 52.6 ps (SS), 2 of 316 over
+     - 47.9 ps (FF), 0 over; 36.9 ps at SS
+   * - hold, worst corner
+     - -0.48 ps (FF)
+     - +3.4 ps (FF); +8.3 ps TT, +11.7 ps SS
+   * - setup at SS
+     - +10.4 ps
+     - +7.1 ps
+   * - clock-pin slew at TT
+     - 42.7 ps
+     - 42.7 ps
+   * - `clk` insertion and skew (own check)
+     - 396.0 ps, 97.5 ps
+     - 395.8 ps, 76.8 ps
+   * - SLVT share
+     - 5.4%
+     - 5.3%
+   * - power at the virus (clock network, leakage), worst drop
+     - 46.71 mW (17.16, 4.30), 1.86%
+     - 46.34 mW (16.79, 4.28), 1.85%
+
+The own checks passed (scan shift through all eight chains and memory BIST
+on the final netlist, the four-state reset check, SLVT, utilization, clock
+insertion, skew and macro leads of 82.9 to 111.5 ps). The port window holds
+by 2.1 ps at FF, which is thin; the ECO's own reading of it matched sign-off
+to 0.1 ps in R7 and R7e. R7e is not a clean single invocation; its figures
+are repeated by a clean run of its flow only if that run reproduces R7's
+routed database, as R5 reproduced R4's.
