@@ -10,52 +10,53 @@ clock, a 500 MHz AXI4-Lite control clock and ten SRAM macros, implemented with
 OpenROAD-flow-scripts and the project's own floorplan, power-grid and scan
 scripts.
 
-![R5, routed: scan flops by unit around the macro row](runs/r5-final.png)
+![R7e, routed: scan flops by unit around the macro row](runs/r7e-final.png)
 
-The block is not signed off. The RTL is frozen, with an outline of
-355.320 x 88.830 um. In run R5, one `make signoff` on a clean clone of
-commit 5f1fa29, the sign-off gave SIGNOFF OPEN at the level `clat` with 28
-checks passing, among them the lock, the rebuilt views, setup and hold in
-every mode and corner, signal slew, static IR (1.31% VDD, 1.74% VSS at the
-39.7 mW virus), DRC, LVS, the RTL-to-netlist check and mutants. The
-clock-pin slew is the one open class (97.3 ps at 84 clock pins against
-60 ps). The own clock check fails the 400 ps insertion target (433.1 ps).
-Each open item stands in
-signoff/pending with its figure and cause. The SRAM views are abstract and
-typical only, so every figure that passes through a macro (timing, power,
-drop) is an estimate.
+The block is not signed off yet. The RTL is frozen, with an outline of
+355.320 x 88.830 um. Run R7, one `make signoff` on a clean clone of commit
+5dd3493, met clock-pin slew (42.7 ps at TT) and the own 400 ps insertion
+target for the first time, and missed only the port skew limit (52.6 ps
+against 50 ps at two port registers) and hold at FF by 0.48 ps at one scan
+input. The ECO stage of commit def4207 answers both on the routed database,
+and trial R7e (R7's routed database, the ECO and final stages of def4207,
+views renewed, then `make signoff`) passed every sign-off check but the
+pending rows for clock-pin slew, which had nothing left under them and have
+been removed. No check is pending. SIGNOFF PASS from one clean
+`make signoff` of the present flow has not been seen yet. The SRAM views
+are abstract and typical only, so every figure that passes through a macro
+(timing, power, drop) is an estimate.
 
 ## Targets and measured results
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; clocks open | 5f1fa29, run R5, `make signoff` |
-| upstream throughput (`up_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | 5f1fa29, run R5 |
-| downstream throughput (`down_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | 5f1fa29, run R5 |
-| upstream latency (`up_latency_cycles`) | at most 12 | 9 | 5f1fa29, run R5 |
-| downstream latency (`down_latency_cycles`) | at most 12 | 12 | 5f1fa29, run R5 |
-| testbench runs, RTL and both netlists | all pass | 16 of 16 bench items; 24 of 24 gate-level items | 5f1fa29, run R5 |
-| line and branch coverage | 90% | 99.2% lines, 98.8% branches | 5f1fa29, run R5 |
-| mutants, all modules | 26 of 30 | 28 of 30, passed | 5f1fa29, run R5 |
-| mutants, control logic | 14 of 20 | 17 of 20, passed | 5f1fa29, run R5 |
-| RTL against the netlist | every register matched | passed; 14 constant registers listed as folded | 5f1fa29, run R5 |
-| instances | about 50,000 | 72,320 cells placed (taps and fill not counted), 10 macros | 5f1fa29, run R5 |
-| utilization | 53% at placement | 53.1% at floorplan; 49.5% of the core less macros after routing | 5f1fa29, run R5, `scripts/check_cells.py` |
-| outline | 4:1, 31,563.0 to 31,563.2 um2 | 355.320 x 88.830 um die, 31,563.1 um2 | 5f1fa29, run R5 |
-| setup, every mode, SS | 0 ps | +9.4 ps (func, from `cfg_reasm_limit[0]` to the reassembly pool) | 5f1fa29, run R5 |
-| hold, every mode, FF, TT and SS | 0 ps | +0.007 ps at FF (a `ctl_clk` to `clk` copy), +15.6 ps at TT, +26.2 ps at SS | 5f1fa29, run R5 |
-| port skew | within 5% of the period or 30 ps of the mean | 46.3 ps at SS (limit 50 ps), passed | 5f1fa29, run R5 |
-| clock-pin slew at TT | at most 60 ps | 97.3 ps at 84 pins (open) | 5f1fa29, run R5 |
-| signal slew | at most 320 ps | no pin over, every corner | 5f1fa29, run R5 |
-| clock insertion delay, SS | at most 400 ps | 433.1 ps `clk` (open), 364.7 ps `ctl_clk` | 5f1fa29, run R5, `scripts/check_clock.tcl` |
-| clock skew over all registers, SS | at most 100 ps | 98.2 ps `clk`, 33.6 ps `ctl_clk` | 5f1fa29, run R5, `scripts/check_clock.tcl` |
-| macro clock lead | 110 +/- 30 ps | 103.1 to 123.7 ps | 5f1fa29, run R5, `scripts/check_clock.tcl` |
-| SLVT share | at most 25% | 1.9% | 5f1fa29, run R5, `scripts/check_cells.py` |
-| static IR drop at the virus power (3% at 1.25 times) | 2.4% per rail | VDD 1.31%, VSS 1.74% (39.7 mW, estimate) | 5f1fa29, run R5 |
-| DRC, routing, LVS | clean | 0 router faults, DRC passed (0 beyond the stock markers), LVS passed (metal traced, no device deck) | 5f1fa29, run R5 |
-| scan shift through all chains, final netlist | pass | 8 chains of 1,965 or 1,966 flops and 443 flops pass | 5f1fa29, run R5, `tests/gatelevel/run.sh` |
-| memory BIST, final netlist | pass | pass after 2,570 cycles | 5f1fa29, run R5, `tests/gatelevel/run.sh` |
-| no control output unknown after reset | pass | pass (RTL) | 5f1fa29, run R5, `tests/xcheck/run.sh` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; clocks failed only on the stale slew rows of signoff/pending, since removed | fad4863 (flow of def4207), trial R7e |
+| upstream throughput (`up_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | 5dd3493, run R7 |
+| downstream throughput (`down_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | 5dd3493, run R7 |
+| upstream latency (`up_latency_cycles`) | at most 12 | 9 | 5dd3493, run R7 |
+| downstream latency (`down_latency_cycles`) | at most 12 | 12 | 5dd3493, run R7 |
+| testbench runs, RTL and both netlists | all pass | 16 of 16 bench items; 24 of 24 gate-level items | def4207, trial R7e |
+| line and branch coverage | 90% | 99.2% lines, 98.8% branches | 5dd3493, run R7 |
+| mutants, all modules | 26 of 30 | 28 of 30, passed | 5dd3493, run R7 |
+| mutants, control logic | 14 of 20 | 17 of 20, passed | 5dd3493, run R7 |
+| RTL against the netlist | every register matched | passed; 14 constant registers listed as folded | def4207, trial R7e |
+| instances | about 50,000 | 73,952 cells placed (taps and fill not counted), 10 macros | def4207, trial R7e |
+| utilization | 53% at placement | 53.1% at floorplan; 50.2% of the core less macros after routing | def4207, trial R7e, `scripts/check_cells.py` |
+| outline | 4:1, 31,563.0 to 31,563.2 um2 | 355.320 x 88.830 um die, 31,563.1 um2 | def4207, trial R7e |
+| setup, every mode, SS | 0 ps | +7.1 ps (func) | def4207, trial R7e |
+| hold, every mode, FF, TT and SS | 0 ps | +3.4 ps at FF, +8.3 ps at TT, +11.7 ps at SS | def4207, trial R7e |
+| port skew | within 5% of the period or 30 ps of the mean | 47.9 ps at FF, 42.3 ps at TT, 36.9 ps at SS (limit 50 ps), passed | def4207, trial R7e |
+| clock-pin slew at TT | at most 60 ps | 42.7 ps, no pin over | def4207, trial R7e |
+| signal slew | at most 320 ps | no pin over, every corner | def4207, trial R7e |
+| clock insertion delay, SS | at most 400 ps | 395.8 ps `clk`, 313.8 ps `ctl_clk` | def4207, trial R7e, `scripts/check_clock.tcl` |
+| clock skew over all registers, SS | at most 100 ps | 76.8 ps `clk`, 32.4 ps `ctl_clk` | def4207, trial R7e, `scripts/check_clock.tcl` |
+| macro clock lead | 110 +/- 30 ps | 91.2 to 115.5 ps | def4207, trial R7e, `scripts/check_clock.tcl` |
+| SLVT share | at most 25% | 5.3% | def4207, trial R7e, `scripts/check_cells.py` |
+| static IR drop at the virus power (3% at 1.25 times) | 2.4% per rail | 1.85% on the worse rail (46.3 mW, estimate) | def4207, trial R7e |
+| DRC, routing, LVS | clean | 0 router faults, DRC passed (0 beyond the stock markers), LVS passed (metal traced, no device deck) | def4207, trial R7e |
+| scan shift through all chains, final netlist | pass | 8 chains of 1,965 or 1,966 flops and 443 flops pass | def4207, trial R7e, `tests/gatelevel/run.sh` |
+| memory BIST, final netlist | pass | pass after 2,570 cycles | def4207, trial R7e, `tests/gatelevel/run.sh` |
+| no control output unknown after reset | pass | pass (RTL) | def4207, trial R7e, `tests/xcheck/run.sh` |
 
 Runs are recorded in [runs/](runs/README.rst). Figures from the unit-level
 timing scripts of the development are not in this table.
@@ -66,31 +67,22 @@ Closed: the specification and interface documents, the design review table,
 the Murphi models, the RTL (frozen), the reference model and the
 self-checking testbench with a faulty-macro run, the power virus, the
 constraints for the three modes, and the flow to GDS with the designed
-floorplan, scan, scan-enable tree, clock tree settings and macro lead, the
-M8 and M9 grid, calibrated parasitic estimates and margins, and the ECO
-stage on the routed database. Setup, hold, signal slew, static IR drop,
-DRC, LVS, routing, power, the RTL-to-netlist check, mutants, coverage,
-crossings and constraints pass in sign-off. `make handoff` writes every hand-off view.
+floorplan, scan, scan-enable tree, clock tree steps (outlying registers
+moved to nearer leaves, long leaves split behind their buffer, SLVT tree
+buffers) and macro lead, the M8 and M9 grid, calibrated parasitic estimates
+and margins, and the ECO stage on the routed database. In trial R7e every
+sign-off check passes on its own figures. `make handoff` writes every
+hand-off view.
 
-Open (signoff/pending): clock-pin slew on long clock leaf nets, which the
-global router routes on M2 and M3 (97.3 ps at 84 pins in R5; clustering, a
-first leaf split, SLVT leaf buffers and a post-route leaf ECO were tried;
-a split with smaller copies, trial T5, reached 78.5 ps at 20 pins in its
-sign-off but broke the port skew limit; a split behind each leaf's own
-buffer, trial T12, left 1 pin over (106.4 ps) but the register tree's trunk
-came out longer and the port skew reached 61.0 ps against 50 ps; moving
-outlying registers to nearer leaves before that split, trial T15, cleared
-the class in its sign-off (44.1 ps, no pin over) but missed port skew
-(56.3 ps) and hold at FF (-12.2 ps); none is in the flow, and all are
-recorded with the runs); the clock
-insertion delay of 433.1 ps
-against the own 400 ps target. The plan's
-scripted trunk along the macro row is not built, and the instance count
-stands above the plan's estimate. Hold at FF passes by 0.007 ps in R5, on a
-`ctl_clk` to `clk` copy, with no margin left. Legal traffic of back-to-back
-2 KiB datagrams, or of more than four direct packets behind each reassembled
-datagram, holds `wan_in` below one beat per cycle (0.58 at worst), and the
-bench reports throughput as a figure only.
+Open: SIGNOFF PASS from one clean `make signoff` of the present flow, which
+must reproduce R7's routed database for the committed views to match. The
+port skew passes by 2.1 ps at FF, held there by the ECO's swaps. The SLVT
+tree costs about 6.6 mW at the virus (46.3 mW against R5's 39.7 mW), most of
+it in the clock network. The plan's scripted trunk along the macro row is
+not built, and the instance count stands above the plan's estimate. Legal
+traffic of back-to-back 2 KiB datagrams, or of more than four direct
+packets behind each reassembled datagram, holds `wan_in` below one beat per
+cycle (0.58 at worst), and the bench reports throughput as a figure only.
 
 ## Documents
 
@@ -140,7 +132,7 @@ the final netlist in Icarus, the four-state reset check, the SLVT share and
 utilization, and the clock insertion delay, skew and macro lead), and last
 every hand-off view. `SIGNOFF_JOBS` sets the sign-off's job count and
 `SIGNOFF_ARGS` passes options such as `--record`. It takes about three
-hours on 8 threads (run R5, with other runs on the machine).
+hours on 8 threads (2 h 54 min in run R7, with other runs on the machine).
 
 `make handoff` writes into build/handoff/ the GDS, the netlist with and
 without physical cells, the abstract LEF, Liberty models at SS, TT and FF in
