@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it.
 Each finding below had a failing case, which was worked through the plan by
 hand. The plan was changed as stated, and the named test or run covers the
 fix. Cases 14 to 16 came from a second reading of the plan and the
-requirements, and cases 17 to 25 from the review of the first full run (R2),
-whose sign-off and reports are the failing cases.
+requirements, cases 17 to 25 from the review of the first full run (R2),
+whose sign-off and reports are the failing cases, and cases 26 to 30 from
+the sign-off of later runs.
 
 Test names refer to runs of the top-level testbench (`+test=NAME`) and to the
 named cases printed inside them (`case NAME`).
@@ -263,3 +264,24 @@ named cases printed inside them (`case NAME`).
        their implant layers alone, for setup, slew and hold; no cell moves and
        no wire changes. It also renames a cell that shares a net's name.
      - runs/closure-r4.rst (R3's database: setup -18.3 to +7.1 ps); run R4
+   * - 29
+     - Clock pins on long leaf nets reached 97.3 ps of slew at TT (84 pins),
+       the latest register sat 59 um from its leaf buffer, and `clk` took
+       433.1 ps to its latest register against the 400 ps target.
+     - high
+     - Outlying registers move to a nearer leaf of their branch, leaves
+       still over 30 um are split behind their buffer, and the tree's
+       buffers and inverters are SLVT. Paths between `clk` and `ctl_clk`
+       are repaired with 20 ps more hold margin than sign-off uses.
+     - runs/clock-leaves.rst; run R7 (42.7 ps slew, 396.0 ps insertion)
+   * - 30
+     - In run R7 two port registers sat 52.6 ps after the mean arrival
+       (limit 50 ps), at the far end of a leaf whose branch takes a detour,
+       and a scan input missed hold at FF by 0.48 ps with no data cell to
+       slow; every buffer above them was already SLVT.
+     - high
+     - The ECO stage swaps tree buffers above no late port register back to
+       LVT to move the mean arrival later, and the lowest SLVT buffer above a
+       hold miss's start register, not above its end register, to delay the
+       launch, within setup, hold and the own clock targets.
+     - runs/clock-leaves.rst; trial R7e (port skew 47.9 ps, hold +3.4 ps)
