@@ -637,7 +637,9 @@ R7: T16 from a clean clone
 
 Run R7 was `make signoff NUM_CORES=8 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record`
 on a clean clone of 5dd3493 (T16's flow), in one invocation, from 11:45 to
-14:40 (another run shared the machine until 12:52). Its placement equals
+14:40 (a second run of the same commit at 6 threads shared the machine
+until it was stopped at 12:52, and a CI dry run until 13:15). Its
+placement equals
 R5's byte for byte, so the tree stage started from the database that the
 fast loop reads. The tree stage moved 119 outlying registers, gave 37 more
 18 buffers of their own, removed 4 emptied leaf buffers, split 149 leaves
