@@ -36,9 +36,12 @@ if [ -z "$verdict" ]; then
   verdict="SIGNOFF ERROR (no verdict line, exit status $status)"
 fi
 echo "$verdict" | tee -a "$summary"
-if [ "$verdict" != "SIGNOFF PASS" ]; then
-  failed=1
-fi
+# The verdict line goes on after the verdict ("SIGNOFF PASS clat: 29
+# passed; ..."), so only its first two words are compared.
+case "$verdict" in
+  "SIGNOFF PASS" | "SIGNOFF PASS "*) ;;
+  *) failed=1 ;;
+esac
 
 # own checks
 run scan_bist tests/gatelevel/run.sh "$results/6_final.v" "$results/scan_chains.tsv"
