@@ -652,6 +652,34 @@ matching hold, because no sign-off mode lets it change within a core cycle. A
 shift simulation flushes every chain on the final netlist, and the memory
 BIST runs there too.
 
+The sign-off's mutant draw leaves three mutants that, on a reading of the
+RTL, no test at the ports can see:
+
+- In the upstream checksum, bit 6 of the ICMP type byte stuck at 0 in the
+  echo-reply test (`beat_data[39:32] == 0`, in `echo_constant`). The test
+  then differs only for type 64, and upstream ICMP is translated only with
+  type 8 or 0; a packet of any other type is discarded, and the term is
+  built anew at beat 2 of every packet.
+- In bank 4, `bist_access` stuck at 1 in the macro access multiplexer. In
+  BIST mode the access is low only in the one cycle before the march and
+  the two flush cycles after it, and the write enable is then low (after
+  reset, or from the march's last element, a read), so the mutant adds
+  reads of one address: the compare of the last read takes its word at the
+  same edge at which the added read returns the same address's word again,
+  and the macro's reads change nothing.
+- In the lookup core's `idle`, `rev_return_valid` taken out. A reverse
+  lookup holds a credit of the downstream lookup unit from its request
+  until its result is used, so the downstream path is not idle while a
+  result is returning, and the control unit's drain condition, the only
+  reader of the table's `idle`, does not change.
+
+Two more survivors of the same draw had a test added: the victim pointer
+of set 3 following another set's eviction (case `victim_all_sets` of the
+table run, which fills every set and evicts in each), and context 3
+keeping a stale checksum for TCP (case `each_context` of the reassembly
+run, which holds a datagram of each protocol in every context, with the
+TCP checksum in the first or in the second fragment).
+
 Size
 ----
 

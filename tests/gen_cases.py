@@ -1142,6 +1142,28 @@ def table_run(seed=7):
             else:
                 run.down_entry(index)
         run.settle()
+
+    # every set is filled, one set evicts three times, and then every set
+    # once, in an order that does not start with that set: each newcomer
+    # must take the way that its own set's victim pointer names, whatever
+    # the other sets evicted before it
+    run.case("victim_all_sets")
+    run.restart()
+    for chosen_set in range(TABLE_SETS):
+        run.establish(run.flows_in_set(chosen_set, 8), settle=False)
+    run.settle()
+    repeated = rng.randrange(TABLE_SETS)
+    order = rng.sample(range(TABLE_SETS), TABLE_SETS)
+    if order[0] == repeated:
+        order.append(order.pop(0))
+    taken = []
+    for chosen_set in [repeated] * 3 + order:
+        result = run.up_flow(run.flows_in_set(chosen_set, 1)[0])
+        assert "UP_EVICTIONS" in result.counts, result.counts
+        taken.append(result.index)
+    run.settle()
+    for index in taken:
+        run.check_entry(index, run.model.entry(index).word())
     run.end()
     return run
 
@@ -1358,6 +1380,23 @@ def reassembly_run(seed=13):
         run.release()
         run.wait(400)
         run.sink(1, SINK_READY)
+        run.settle()
+
+    # four datagrams of one protocol are open at once, so that every context
+    # holds one of each protocol; half of the TCP datagrams carry word 2, and
+    # with it the checksum, in their second fragment
+    run.case("each_context")
+    for group in (tcp, icmp, udp[:contexts]):
+        parts = []
+        for n, index in enumerate(group):
+            datagram = run.datagram(index, 96)
+            split = 2 if n % 2 else 4
+            parts.append((datagram, next(idents), [(0, split, 1), (split, 12 - split, 0)]))
+        for datagram, ident, pieces in parts:
+            run.send_fragments(datagram, ident, pieces[:1])
+        for datagram, ident, pieces in parts:
+            results = run.send_fragments(datagram, ident, pieces[1:])
+            assert results[0].reassembled
         run.settle()
 
     # one tick is 64 cycles and the lifetime four ticks, so a context times
