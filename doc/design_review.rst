@@ -273,7 +273,8 @@ named cases printed inside them (`case NAME`).
        still over 30 um are split behind their buffer, and the tree's
        buffers and inverters are SLVT. Paths between `clk` and `ctl_clk`
        are repaired with 20 ps more hold margin than sign-off uses.
-     - runs/clock-leaves.rst; run R7 (42.7 ps slew, 396.0 ps insertion)
+     - runs/clock-leaves.rst; run R7 (42.7 ps slew, 396.0 ps insertion);
+       run R8 from a clean checkout (SIGNOFF PASS)
    * - 30
      - In run R7 two port registers sat 52.6 ps after the mean arrival
        (limit 50 ps), at the far end of a leaf whose branch takes a detour,
@@ -284,4 +285,5 @@ named cases printed inside them (`case NAME`).
        LVT to move the mean arrival later, and the lowest SLVT buffer above a
        hold miss's start register, not above its end register, to delay the
        launch, within setup, hold and the own clock targets.
-     - runs/clock-leaves.rst; trial R7e (port skew 47.9 ps, hold +3.4 ps)
+     - runs/clock-leaves.rst; trial R7e (port skew 47.9 ps, hold +3.4 ps);
+       run R8 from a clean checkout repeated both (runs/closure-r8.rst)

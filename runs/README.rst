@@ -440,3 +440,42 @@ tree, where hold is not meaningful. Cell area leaves out the macros.
      - 73,952 cells, 10 macros
      - 11,791
      - `clock-leaves.rst`
+   * - R8
+     - `make signoff` on a clean clone of ac7e5db (R7e's flow and views),
+       8 threads, one invocation
+     - GDS and sign-off: SIGNOFF PASS, 29 checks passed, own checks
+       passed (the script's exit status was wrong, fixed in 6cc51ed)
+     - +7.1
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0 router faults, DRC passed
+     - 73,952 cells, 10 macros
+     - 11,791
+     - `closure-r8.rst`
+   * - R8r
+     - R8's clone at 6cc51ed (the sign-off script's verdict fix), `make
+       signoff`, no stage rebuilt
+     - sign-off: SIGNOFF PASS, 30 checks passed with `record`; own checks
+       passed; exit status 0
+     - +7.1
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0 router faults, DRC passed
+     - 73,952 cells, 10 macros
+     - 11,791
+     - `closure-r8.rst`
+   * - R8s
+     - R8's clone at 4ad3ad4 (bench cases `victim_all_sets` and
+       `each_context`), `make signoff`, no stage rebuilt
+     - sign-off: SIGNOFF PASS, 30 checks passed, control mutants 19 of
+       20; own checks passed; exit status 0
+     - +7.1
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0 router faults, DRC passed
+     - 73,952 cells, 10 macros
+     - 11,791
+     - `closure-r8.rst`

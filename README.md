@@ -10,53 +10,53 @@ clock, a 500 MHz AXI4-Lite control clock and ten SRAM macros, implemented with
 OpenROAD-flow-scripts and the project's own floorplan, power-grid and scan
 scripts.
 
-![R7e, routed: scan flops by unit around the macro row](runs/r7e-final.png)
+![R8, routed: scan flops by unit around the macro row](runs/r8-final.png)
 
-The block is not signed off yet. The RTL is frozen, with an outline of
-355.320 x 88.830 um. Run R7, one `make signoff` on a clean clone of commit
-5dd3493, met clock-pin slew (42.7 ps at TT) and the own 400 ps insertion
-target for the first time, and missed only the port skew limit (52.6 ps
-against 50 ps at two port registers) and hold at FF by 0.48 ps at one scan
-input. The ECO stage of commit def4207 answers both on the routed database,
-and trial R7e (R7's routed database, the ECO and final stages of def4207,
-views renewed, then `make signoff`) passed every sign-off check but the
-pending rows for clock-pin slew, which had nothing left under them and have
-been removed. No check is pending. SIGNOFF PASS from one clean
-`make signoff` of the present flow has not been seen yet. The SRAM views
-are abstract and typical only, so every figure that passes through a macro
-(timing, power, drop) is an estimate.
+The block is signed off: run R8, one `make signoff` on a clean clone of
+commit ac7e5db with an empty build folder, gave `SIGNOFF PASS` at `clat`
+with 29 checks passed in every mode and corner, and every own check passed
+(scan shift through all eight chains and memory BIST on the final netlist,
+the four-state reset check, SLVT share, utilization, clock insertion, skew
+and macro lead). The committed views equal the rebuilt ones byte for byte.
+`make signoff` itself exited with status 1 in R8, because
+`scripts/signoff.sh` compared the whole verdict line with `SIGNOFF PASS`;
+commit 6cc51ed fixed the comparison, and R8r, the same clone's
+`make signoff` again after it (no stage rebuilt), gave `SIGNOFF PASS` with
+30 checks passed, `record` among them, and exited with status 0. The RTL
+is frozen, with an outline of 355.320 x 88.830 um. The SRAM views are abstract and typical only, so every
+figure that passes through a macro (timing, power, drop) is an estimate.
 
 ## Targets and measured results
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; clocks failed only on the stale slew rows of signoff/pending, since removed | fad4863 (flow of def4207), trial R7e |
-| upstream throughput (`up_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | 5dd3493, run R7 |
-| downstream throughput (`down_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | 5dd3493, run R7 |
-| upstream latency (`up_latency_cycles`) | at most 12 | 9 | 5dd3493, run R7 |
-| downstream latency (`down_latency_cycles`) | at most 12 | 12 | 5dd3493, run R7 |
-| testbench runs, RTL and both netlists | all pass | 16 of 16 bench items; 24 of 24 gate-level items | def4207, trial R7e |
-| line and branch coverage | 90% | 99.2% lines, 98.8% branches | 5dd3493, run R7 |
-| mutants, all modules | 26 of 30 | 28 of 30, passed | 5dd3493, run R7 |
-| mutants, control logic | 14 of 20 | 17 of 20, passed | 5dd3493, run R7 |
-| RTL against the netlist | every register matched | passed; 14 constant registers listed as folded | def4207, trial R7e |
-| instances | about 50,000 | 73,952 cells placed (taps and fill not counted), 10 macros | def4207, trial R7e |
-| utilization | 53% at placement | 53.1% at floorplan; 50.2% of the core less macros after routing | def4207, trial R7e, `scripts/check_cells.py` |
-| outline | 4:1, 31,563.0 to 31,563.2 um2 | 355.320 x 88.830 um die, 31,563.1 um2 | def4207, trial R7e |
-| setup, every mode, SS | 0 ps | +7.1 ps (func) | def4207, trial R7e |
-| hold, every mode, FF, TT and SS | 0 ps | +3.4 ps at FF, +8.3 ps at TT, +11.7 ps at SS | def4207, trial R7e |
-| port skew | within 5% of the period or 30 ps of the mean | 47.9 ps at FF, 42.3 ps at TT, 36.9 ps at SS (limit 50 ps), passed | def4207, trial R7e |
-| clock-pin slew at TT | at most 60 ps | 42.7 ps, no pin over | def4207, trial R7e |
-| signal slew | at most 320 ps | no pin over, every corner | def4207, trial R7e |
-| clock insertion delay, SS | at most 400 ps | 395.8 ps `clk`, 313.8 ps `ctl_clk` | def4207, trial R7e, `scripts/check_clock.tcl` |
-| clock skew over all registers, SS | at most 100 ps | 76.8 ps `clk`, 32.4 ps `ctl_clk` | def4207, trial R7e, `scripts/check_clock.tcl` |
-| macro clock lead | 110 +/- 30 ps | 91.2 to 115.5 ps | def4207, trial R7e, `scripts/check_clock.tcl` |
-| SLVT share | at most 25% | 5.3% | def4207, trial R7e, `scripts/check_cells.py` |
-| static IR drop at the virus power (3% at 1.25 times) | 2.4% per rail | 1.85% on the worse rail (46.3 mW, estimate) | def4207, trial R7e |
-| DRC, routing, LVS | clean | 0 router faults, DRC passed (0 beyond the stock markers), LVS passed (metal traced, no device deck) | def4207, trial R7e |
-| scan shift through all chains, final netlist | pass | 8 chains of 1,965 or 1,966 flops and 443 flops pass | def4207, trial R7e, `tests/gatelevel/run.sh` |
-| memory BIST, final netlist | pass | pass after 2,570 cycles | def4207, trial R7e, `tests/gatelevel/run.sh` |
-| no control output unknown after reset | pass | pass (RTL) | def4207, trial R7e, `tests/xcheck/run.sh` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; frozen, antenna, levels, faults and record not applicable | ac7e5db, run R8 |
+| upstream throughput (`up_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | ac7e5db, run R8 |
+| downstream throughput (`down_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | ac7e5db, run R8 |
+| upstream latency (`up_latency_cycles`) | at most 12 | 9 | ac7e5db, run R8 |
+| downstream latency (`down_latency_cycles`) | at most 12 | 12 | ac7e5db, run R8 |
+| testbench runs, RTL and both netlists | all pass | 16 of 16 bench items; 24 of 24 gate-level items | ac7e5db, run R8 |
+| line and branch coverage | 90% | 99.2% lines, 98.8% branches | ac7e5db, run R8 |
+| mutants, all modules | 26 of 30 | 28 of 30, passed | 4ad3ad4, run R8s |
+| mutants, control logic | 14 of 20 | 19 of 20, passed (17 of 20 in run R8) | 4ad3ad4, run R8s |
+| RTL against the netlist | every register matched | passed; 14 constant registers listed as folded | ac7e5db, run R8 |
+| instances | about 50,000 | 73,952 cells placed (taps and fill not counted), 10 macros | ac7e5db, run R8 |
+| utilization | 53% at placement | 53.1% at floorplan; 50.2% of the core less macros after routing | ac7e5db, run R8, `scripts/check_cells.py` |
+| outline | 4:1, 31,563.0 to 31,563.2 um2 | 355.320 x 88.830 um die, 31,563.1 um2 | ac7e5db, run R8 |
+| setup, every mode, SS | 0 ps | +7.1 ps (func) | ac7e5db, run R8 |
+| hold, every mode, FF, TT and SS | 0 ps | +3.4 ps at FF, +8.3 ps at TT, +11.7 ps at SS | ac7e5db, run R8 |
+| port skew | within 5% of the period or 30 ps of the mean | 47.9 ps at FF, 42.3 ps at TT, 36.9 ps at SS (limit 50 ps), passed | ac7e5db, run R8 |
+| clock-pin slew at TT | at most 60 ps | 42.7 ps, no pin over | ac7e5db, run R8 |
+| signal slew | at most 320 ps | no pin over, every corner | ac7e5db, run R8 |
+| clock insertion delay, SS | at most 400 ps | 395.8 ps `clk`, 313.8 ps `ctl_clk` | ac7e5db, run R8, `scripts/check_clock.tcl` |
+| clock skew over all registers, SS | at most 100 ps | 76.8 ps `clk`, 32.4 ps `ctl_clk` | ac7e5db, run R8, `scripts/check_clock.tcl` |
+| macro clock lead | 110 +/- 30 ps | 91.2 to 115.5 ps | ac7e5db, run R8, `scripts/check_clock.tcl` |
+| SLVT share | at most 25% | 5.3% | ac7e5db, run R8, `scripts/check_cells.py` |
+| static IR drop at the virus power (3% at 1.25 times) | 2.4% per rail | 1.85% on the worse rail (46.3 mW, estimate) | ac7e5db, run R8 |
+| DRC, routing, LVS | clean | 0 router faults, DRC passed (0 beyond the stock markers), LVS passed (metal traced, no device deck) | ac7e5db, run R8 |
+| scan shift through all chains, final netlist | pass | 8 chains of 1,965 or 1,966 flops and 443 flops pass | ac7e5db, run R8, `tests/gatelevel/run.sh` |
+| memory BIST, final netlist | pass | pass after 2,570 cycles | ac7e5db, run R8, `tests/gatelevel/run.sh` |
+| no control output unknown after reset | pass | pass (RTL) | ac7e5db, run R8, `tests/xcheck/run.sh` |
 
 Runs are recorded in [runs/](runs/README.rst). Figures from the unit-level
 timing scripts of the development are not in this table.
@@ -70,19 +70,30 @@ constraints for the three modes, and the flow to GDS with the designed
 floorplan, scan, scan-enable tree, clock tree steps (outlying registers
 moved to nearer leaves, long leaves split behind their buffer, SLVT tree
 buffers) and macro lead, the M8 and M9 grid, calibrated parasitic estimates
-and margins, and the ECO stage on the routed database. In trial R7e every
-sign-off check passes on its own figures. `make handoff` writes every
-hand-off view.
+and margins, and the ECO stage on the routed database. Sign-off passed in
+run R8 from a clean checkout, and `make handoff` writes every hand-off view.
 
-Open: SIGNOFF PASS from one clean `make signoff` of the present flow, which
-must reproduce R7's routed database for the committed views to match. The
-port skew passes by 2.1 ps at FF, held there by the ECO's swaps. The SLVT
-tree costs about 6.6 mW at the virus (46.3 mW against R5's 39.7 mW), most of
-it in the clock network. The plan's scripted trunk along the macro row is
-not built, and the instance count stands above the plan's estimate. Legal
-traffic of back-to-back 2 KiB datagrams, or of more than four direct
-packets behind each reassembled datagram, holds `wan_in` below one beat per
-cycle (0.58 at worst), and the bench reports throughput as a figure only.
+After R8 the bench gained two cases that catch two of the mutants that
+survived R8's draw; the specification's test section lists the three left,
+with the reason that no test at the ports can see them. Run R8s,
+`make signoff` in R8's clone with those cases (no stage rebuilt), gave
+`SIGNOFF PASS` with 30 checks passed and 19 of the 20 control mutants
+caught.
+
+Open and thin: the port skew passes by 2.1 ps at FF and hold at FF by
+3.4 ps, both held by the ECO's threshold swaps of the tree; a flat
+chip-level analysis may read hold inside the block a few picoseconds worse
+than the block alone. The SLVT tree costs about 6.6 mW at the virus
+(46.3 mW against run R5's 39.7 mW), most of it in the clock network. The
+plan's scripted trunk along the macro row is not built, and the instance
+count stands above the plan's estimate. Legal traffic of back-to-back
+2 KiB datagrams, or of more than four direct packets behind each
+reassembled datagram, holds `wan_in` below one beat per cycle (0.58 at
+worst), and the bench reports throughput as a figure only. The sign-off's
+DRC reads a sample of the die's windows, its LVS traces metal only (the
+kit has no device deck), and its RTL comparison leaves 138 of 45,190
+compare points to random simulation; runs/closure-r8.rst lists what it
+left out.
 
 ## Documents
 
@@ -132,7 +143,7 @@ the final netlist in Icarus, the four-state reset check, the SLVT share and
 utilization, and the clock insertion delay, skew and macro lead), and last
 every hand-off view. `SIGNOFF_JOBS` sets the sign-off's job count and
 `SIGNOFF_ARGS` passes options such as `--record`. It takes about three
-hours on 8 threads (2 h 54 min in run R7, with other runs on the machine).
+hours on 8 threads (3 h 19 min in run R8, alone on the machine).
 
 `make handoff` writes into build/handoff/ the GDS, the netlist with and
 without physical cells, the abstract LEF, Liberty models at SS, TT and FF in
