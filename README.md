@@ -92,7 +92,7 @@ reassembled datagram, holds `wan_in` below one beat per cycle (0.58 at
 worst), and the bench reports throughput as a figure only. The sign-off's
 DRC reads a sample of the die's windows, its LVS traces metal only (the
 kit has no device deck), and its RTL comparison leaves 138 of 45,190
-compare points to random simulation; runs/closure-r8.rst lists what it
+compare points to random simulation; [the record of run R8](runs/closure-r8.rst) lists what it
 left out.
 
 ## Documents
