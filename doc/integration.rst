@@ -10,17 +10,23 @@ at the spine. The AXI4-Lite, `ctl_clk`, `ctl_rst_n` and test pins sit on M4 on
 the east edge. Signals are routed inside the block on M1 to M7, and M8 and M9
 carry only the supply.
 
-These notes give what the hand-off views do not. Figures marked with run R4
-come from the final database of run R4 (commit ff86cb7) and its sign-off
-outputs.
+These notes give what the hand-off views do not. The views and every figure
+in these notes come from run R8, one `make signoff` on a clean clone of
+commit ac7e5db, whose sign-off gave SIGNOFF PASS in every mode and at every
+corner with every own check passing.
 
 Hand-off views
 --------------
 
-`make handoff` builds every view from the final database and the sign-off
-outputs into `build/handoff`, after `make signoff`. The abstract and the three
-timing models are also kept in `views` and are held equal to the rebuilt ones
-by the sign-off.
+`make signoff` ends by building every view into `build/handoff` from the
+final database and the sign-off's outputs, and `make handoff` builds them
+again once both exist. The abstract and the three timing models are also kept
+in `views`, and the sign-off holds them equal to the rebuilt ones.
+
+The final database is that of the whole flow. After detailed routing an ECO
+stage swaps threshold-voltage flavours on the routed database before the
+final stage, so no cell moves and no wire changes. The stage runs by default,
+and `FLOW_ECO=0` leaves it out.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +61,9 @@ by the sign-off.
    * - `ir/drop.txt`, `ir/VDD.png`, `ir/VSS.png`, `ir/feed_points.tsv`
      - static drop of each rail at the virus power and at 1.25 times it, its
        map and the feed points
+
+Read with `clat.v`, the SPEF leaves 803 drivers without parasitics. The
+read-back of `make handoff` checks that none of them drives a load.
 
 Placement on the bump grid
 --------------------------
@@ -97,33 +106,60 @@ and the chip's own grid adds to it and must be held by the chip's budget.
 
 The virus workload runs both directions at full rate with minimum-size
 packets that miss and insert, fragment traffic in the spare bank cycles and
-payload toggling on most beats. Its power is 39.7 mW at the slow corner (run
-R4). By group, 10.3 mW is in the clock network, 7.3 mW in the registers,
-5.9 mW in the logic and 15.4 mW in the macros, leakage included (39.0 mW in
-all from the hand-off activity file). The banks are accessed in 0.38 to
-0.39 of the cycles, the downstream beat buffer 0.78 and the upstream one
-0.31. The macro figure is an estimate,
-because the SRAM views are abstract and typical-only.
+payload toggling on most beats. In it the banks are accessed in 0.376 to
+0.388 of the cycles, the downstream beat buffer in 0.784 and the upstream one
+in 0.306. Its power is given below as the sign-off's power check computes it,
+and as the hand-off activity file gives it on the final netlist with
+`clat_SS.spef` (`power/groups.rpt`), which reads about 1.7% lower. Every
+power and drop figure in these notes is an estimate, because the SRAM views
+are abstract and typical-only.
 
-Static drop is linear in the load current, so the drop at 1.25 times the
-virus power is 1.25 times the drop at the virus power. The limit of the
-specification is 3% at 1.25 times the virus power, which is 2.4% at the
-virus power.
+.. list-table:: Power of the virus workload in mW at the slow corner, run R8
+   :header-rows: 1
 
-.. list-table:: Static drop, run R4
+   * - part
+     - sign-off power check
+     - hand-off activity file
+   * - clock network
+     - 16.79
+     - 16.79
+   * - registers
+     - 7.45
+     - 7.33
+   * - logic
+     - 6.10
+     - 6.01
+   * - macros
+     - 16.00
+     - 15.44
+   * - total
+     - 46.34
+     - 45.56
+   * - leakage, included above
+     - 4.28
+     - 4.28
+
+The specification limits the static drop on each rail to 3% of the supply at
+1.25 times the virus power (57.9 mW). Static drop is linear in the load
+current, so the drop at 1.25 times the virus power is 1.25 times the drop at
+the virus power, and the limit is 2.4% at the virus power. The percentages
+below are of the 0.63 V supply, and the pin positions are in um from the
+block's origin.
+
+.. list-table:: Static drop, run R8
    :header-rows: 1
 
    * - rail
-     - at the virus power
-     - at 1.25 times the virus power
+     - at the virus power (at most 2.4%)
+     - at 1.25 times the virus power (at most 3%)
      - worst pin
    * - VDD
-     - 8.24 mV (1.31%)
-     - 10.30 mV (1.64%)
-     - a clock buffer, (146.23, 60.21)
+     - 11.19 mV (1.78%)
+     - 13.99 mV (2.22%)
+     - a delay buffer of the `clk` tree (`delaybuf_52_clk`), (146.23, 60.21)
    * - VSS
-     - 10.96 mV (1.74%)
-     - 13.70 mV (2.18%)
+     - 11.66 mV (1.85%)
+     - 14.57 mV (2.31%)
      - downstream beat buffer, (193.83, 44.64)
 
 Clocks
@@ -137,15 +173,18 @@ domains is timed as a synchronous path of one core cycle. The AXI4-Lite
 manager must run on `ctl_clk` with that phase. No signal of the block is
 asynchronous to either clock apart from the two reset pins.
 
-Each clock has its own tree inside the block, and the control tree is
-balanced to the core tree there, so the two clocks must arrive aligned at
-the block's pins. The chip's tree must treat each clock pin as a sink with
-the insertion delay below, so that the neighbours' registers are clocked
-together with the block's port registers. The figures are the arrival of
-the active edge at every register and macro clock pin, from an ideal edge at
-the pin, with extracted parasitics and without derates.
+Each clock has its own tree inside the block, and the sign-off times the
+paths between the two domains from edges that are aligned at the pins, so the
+two clocks must arrive aligned at the block's pins. Inside the block the mean
+arrival of `ctl_clk` is 44 ps ahead of that of `clk` at the slow corner. The
+chip's tree must treat each clock pin as a sink with the insertion delay
+below, so that the neighbours' registers are clocked together with the
+block's port registers. The figures are the arrival of the active edge at
+every register and macro clock pin (13,768 of `clk`, the 10 macros among
+them, and 443 of `ctl_clk`), from an ideal edge at the pin, with extracted
+parasitics and without derates.
 
-.. list-table:: Clock insertion delay in ps, run R4
+.. list-table:: Clock insertion delay in ps, run R8
    :header-rows: 1
 
    * - clock
@@ -155,34 +194,34 @@ the pin, with extracted parasitics and without derates.
      - max
    * - `clk`
      - SS
-     - 213.0
-     - 327.9
-     - 384.4
+     - 198.0
+     - 305.8
+     - 350.6
    * - `clk`
      - TT
-     - 163.0
-     - 255.5
-     - 307.5
+     - 151.4
+     - 242.9
+     - 292.3
    * - `clk`
      - FF
-     - 134.4
-     - 214.6
-     - 264.2
+     - 125.7
+     - 209.6
+     - 264.1
    * - `ctl_clk`
      - SS
-     - 285.5
-     - 308.2
-     - 333.3
+     - 240.8
+     - 261.5
+     - 284.8
    * - `ctl_clk`
      - TT
-     - 211.5
-     - 228.9
-     - 248.5
+     - 182.0
+     - 199.0
+     - 217.3
    * - `ctl_clk`
      - FF
-     - 168.7
-     - 183.6
-     - 201.1
+     - 150.3
+     - 165.6
+     - 182.3
 
 In scan shift both clocks run at 100 MHz. In memory BIST `clk` runs at
 1.0 GHz and `ctl_clk` at 500 MHz as in function.
@@ -221,9 +260,10 @@ Resets
 ------
 
 `rst_n` and `ctl_rst_n` may be asserted and released at any time,
-asynchronously to both clocks. Each is synchronized inside the block for both edges, so the block's
-internal reset follows the pin by two to three cycles of its clock. The route
-from each pin to its synchronizer is bounded by one period of its clock.
+asynchronously to both clocks. Each is synchronized inside the block for both
+edges, so the block's internal reset follows the pin by two to three cycles
+of its clock. The route from each pin to its synchronizer is bounded by one
+period of its clock.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -257,7 +297,7 @@ Test
 `test_mode` high the reset pins drive the internal resets directly, and the
 tester must change a reset pin only while the shift clocks are stopped. Scan
 uses eight chains from `scan_in[i]` to `scan_out[i]`, shifted with `scan_en`
-high at 100 MHz. Chains 0 to 6 hold 1,915 or 1,916 `clk` flops each, and
+high at 100 MHz. Chains 0 to 6 hold 1,965 or 1,966 `clk` flops each, and
 chain 7 holds the 443 `ctl_clk` flops. The chains invert, because the scan
 flop of the library has only an inverting output. The port registers are
 part of the chains, so the stream and AXI4-Lite outputs carry scan data while
@@ -269,6 +309,10 @@ while the March test runs. Both stream inputs stop at their next packet
 boundary first, and the table is cleared after the test. `bist_done` and
 `bist_fail` report the result, and `bist_done` stays high until the next
 start or a core reset.
+
+In run R8 a shift simulation through every chain passed on the final
+netlist, and so did the memory BIST, in which `bist_done` rose 2,570 cycles
+of `clk` after `bist_start` on an idle block.
 
 Constraints by mode
 -------------------
@@ -315,6 +359,6 @@ port's driver. The model writer sets the derates, port delays and loads
 aside, so the arcs are nominal. Each model holds the insertion delay of both
 clocks as its clock tree path. The constraints count the port budgets from
 the mean clock arrival at the port registers, while a model counts from the
-clock pin, so its input hold times contain the insertion delay (160 ps on
-`lan_in_tdata[0]` at the slow corner in run R4), which a chip tree that
-meets the insertion delay above takes back.
+clock pin, so its input hold times contain the insertion delay (129 ps on
+`lan_in_tdata[0]` in the slow model), which a chip tree that meets the
+insertion delay above takes back.

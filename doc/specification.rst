@@ -379,6 +379,27 @@ Measured with the probe build (`make activity`), the workload run at a
      - 824, 551 (31)
      - 1,410, 84 (28)
 
+Default activity
+~~~~~~~~~~~~~~~~
+
+In run R8 the stock drop analysis of the flow's final report read 105 mW of total power
+and a worst drop of 7.92% on VDD and 7.14% on VSS. These are not figures of
+the block, and the flow leaves that analysis out (`PWR_NETS_VOLTAGES` and
+`GND_NETS_VOLTAGES` are empty). It fed the grid from points of its own choice
+on the top straps, not from the bumps, and with no activity read, OpenROAD's
+power analysis gives every input port other than the clocks 0.1 transitions
+per `clk` cycle at a duty of 0.5 and propagates them through every gate and
+register as if their inputs were independent. The flow's constraints leave
+`test_mode`, `scan_en` and `bist_start` free, and the default activity
+therefore holds `test_mode` and `scan_en` high for half of the time in
+functional operation, changes `bist_start` and every AXI4-Lite input at
+random, and changes the stream data whether or not a beat is valid. No
+sequence at the ports can produce such a load. The virus is the worst legal
+load and remains the worst case on record. In run R8 it drew 46.34 mW at the
+slow corner (an estimate, because the SRAM views are typical and abstract),
+with a worst drop of 1.78% on VDD and 1.85% on VSS at the virus power and
+2.22% and 2.31% at 1.25 times, against the limits of 2.4% and 3%.
+
 Floorplan
 ---------
 
@@ -488,12 +509,13 @@ tree every macro came within 5 ps of its target without a delay buffer.
 generator, but the control tree arrives about 95 ps ahead of the core tree,
 which the configuration and counter crossings would pay for in hold buffers.
 Delay buffers beside the root of the `ctl_clk` tree bring its mean arrival
-at the registers within 12 ps of that of `clk` at the slow corner. They stand
-at the root, not at the port, so that the long wire from the port is driven
-by the port's own driver, as for `clk`: in run R3 they stood at the port, a
-two-times buffer drove that wire, and its estimate read 31 ps more than the
-extraction, so `ctl_clk` came out 42 ps ahead of `clk` and the control
-register copies missed hold at the fast corner.
+at the registers within 12 ps of that of `clk` at the slow corner on
+placement estimates, before the ECO's swaps move the `clk` mean later. They
+stand at the root, not at the port, so that the long wire from the port is
+driven by the port's own driver, as for `clk`: in run R3 they stood at the
+port, a two-times buffer drove that wire, and its estimate read 31 ps more
+than the extraction, so `ctl_clk` came out 42 ps ahead of `clk` and the
+control register copies missed hold at the fast corner.
 
 Clock wires are estimated with the M5 and M6 resistance and capacitance
 in every stage, which came closest to the extracted clock arrivals of a
@@ -542,10 +564,9 @@ the most registers first, as long as each swap brings the latest port
 register closer to the mean, keeps every port register within the window
 on the early side, keeps setup and hold at their floors and keeps the
 latest register and the spread within 2 ps of the own clock targets below.
-On run R7's routed database (trial R7e) it took
-`u_upstream.beat_data[44]` from 52.6 ps to 47.9 ps after the mean at the
-worst corner with 50 buffers. The second step meets a
-hold miss on a path with no SLVT data cell (in R7 a scan input fed
+In run R8 it took `u_upstream.beat_data[44]` from 52.6 ps to 47.9 ps after
+the mean at the worst corner with 50 buffers. The second step meets a
+hold miss on a path with no SLVT data cell (in the same run a scan input fed
 straight from a register on an earlier leaf) by a later launch: the lowest
 SLVT buffer above the start register that is not also above the end
 register goes to LVT, under the same conditions.
@@ -602,10 +623,11 @@ Before routing, signal wires are estimated at 37.5 ohm and 0.218 fF per um
 of Steiner length, the figures of a routed run's extracted nets over 50 um,
 which include their detours and vias. Global-route estimates read about
 30 ps better than the extracted slack on the endpoints that failed, so the
-repair after global route works to a setup margin of 30 ps. A stage after
-routing repairs the routed database once more on extracted parasitics and
-routes the changed nets, but its detailed route did not converge in run R3,
-so it runs only when asked for.
+repair after global route works to a setup margin of 30 ps. The ECO stage
+described in the section on the clock tree then runs in every build, unless
+`FLOW_ECO=0` leaves it out. It repairs the routed database on its own
+extraction by threshold-voltage swaps alone, which move no cell and change no
+wire, and the final stage reads its database.
 
 Test
 ----
@@ -614,7 +636,7 @@ Scan flops replace the plain flops on the database after floorplan, because
 the flow's own scan replacement fails on ASAP7, and `DFFHQx4`, which has no
 scan twin, is not used. Eight chains are stitched by location after global
 placement, chain 7 holding the `ctl_clk` domain, and no chain ends on a
-synchronizer's first stage. Chains 0 to 6 hold 1,915 or 1,916 `clk` flops
+synchronizer's first stage. Chains 0 to 6 hold 1,965 or 1,966 `clk` flops
 each in horizontal bands, and chain 7 the 443 `ctl_clk` flops. Each chain
 runs out and back, so that both of its ends lie at the east edge. Until the
 chains are stitched every `SI` pin is tied low.
@@ -631,7 +653,7 @@ repair that follows the tree.
 Clock gates are `ICGx1_ASAP7_75t_L` behind a wrapper, with `scan_en` on
 `SE`, and synthesis gates a register enable from four registers upward.
 
-`scan_en` reaches about 14,200 `SE` pins from the east edge through a buffer
+`scan_en` reaches about 14,500 `SE` pins from the east edge through a buffer
 tree that is built by location after global placement, in place of the
 buffers that timing-driven placement leaves on the net. The core is divided
 into 32 columns and 4 rows of tiles. Each tile gets leaf buffers
@@ -685,19 +707,19 @@ Size
 
 The plan estimated about 10,000 flops and 50,000 instances, and left
 `REASSEMBLY_CONTEXTS` to be set within 4 to 16 from trial synthesis. At 8
-contexts the placed block held 67,063 instances and at 4 it holds 62,780
+contexts the placed block held 67,063 instances and at 4 it held 62,780
 (runs P1 to P3), so each context costs about 1,050 placed instances and the
 parameter is set to 4, the value nearest the estimate. With 4 contexts each
 context can hold the largest accepted datagram of 2,048 bytes, 16 blocks, so
 the 64-block pool never runs out before the contexts do.
 
-The block has 13,850 flops. The excess over the estimate is in the queues
+The block has 14,201 flops. The excess over the estimate is in the queues
 that full throughput needs: the fragment write and read-return queues of the
 eight slices (about 2,300 flops) and the downstream descriptor and lookup
 result queues of ten entries, which let direct packets flow in while a
 reassembled datagram holds the IPv4 rebuild (about 2,600 flops). Their sizes
 are derived in the sections on the lookup core and on the downstream path.
-Placement adds about 4,900 tap cells.
+The floorplan adds 5,149 tap cells.
 
 Unit sections
 -------------

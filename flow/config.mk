@@ -82,3 +82,11 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # finishing
 export SKIP_REPORT_METRICS = 1
+# The stock drop analysis of the final report is left out. It feeds the grid
+# from its own points on the top straps under the flow's default activity,
+# which is no load that the ports can produce, so its figures are not the
+# block's. The sign-off analyses the drop from the bump sources under the
+# power virus.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export PRE_FINAL_REPORT_TCL = $(CLAT_ROOT)/flow/final_pre.tcl

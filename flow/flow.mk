@@ -53,6 +53,7 @@ FLOW_ECO_INPUTS = $(FLOW_RESULTS)/5_3_fillcell.odb \
   $(FLOW_ROOT)/flow/eco_extract.tcl \
   $(FLOW_ROOT)/flow/eco.tcl
 FLOW_FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb \
+  $(FLOW_ROOT)/flow/final_pre.tcl \
   $(FLOW_ROOT)/flow/config.mk \
   $(FLOW_ROOT)/flow/set_rc.tcl
 
