@@ -11,9 +11,10 @@ the east edge. Signals are routed inside the block on M1 to M7, and M8 and M9
 carry only the supply.
 
 These notes give what the hand-off views do not. The views and every figure
-in these notes come from run R8, one `make signoff` on a clean clone of
-commit ac7e5db, whose sign-off gave SIGNOFF PASS in every mode and at every
-corner with every own check passing.
+in these notes come from run R9, the release run of release 1.1, one
+`make signoff` on a clean clone of commit dcad11d, whose sign-off gave
+SIGNOFF PASS in every mode and at every corner with every own check
+passing.
 
 Hand-off views
 --------------
@@ -114,7 +115,7 @@ and as the hand-off activity file gives it on the final netlist with
 power and drop figure in these notes is an estimate, because the SRAM views
 are abstract and typical-only.
 
-.. list-table:: Power of the virus workload in mW at the slow corner, run R8
+.. list-table:: Power of the virus workload in mW at the slow corner, run R9
    :header-rows: 1
 
    * - part
@@ -146,7 +147,7 @@ the virus power, and the limit is 2.4% at the virus power. The percentages
 below are of the 0.63 V supply, and the pin positions are in um from the
 block's origin.
 
-.. list-table:: Static drop, run R8
+.. list-table:: Static drop, run R9
    :header-rows: 1
 
    * - rail
@@ -184,7 +185,7 @@ every register and macro clock pin (13,768 of `clk`, the 10 macros among
 them, and 443 of `ctl_clk`), from an ideal edge at the pin, with extracted
 parasitics and without derates.
 
-.. list-table:: Clock insertion delay in ps, run R8
+.. list-table:: Clock insertion delay in ps, run R9
    :header-rows: 1
 
    * - clock
@@ -310,7 +311,7 @@ boundary first, and the table is cleared after the test. `bist_done` and
 `bist_fail` report the result, and `bist_done` stays high until the next
 start or a core reset.
 
-In run R8 a shift simulation through every chain passed on the final
+In run R9 a shift simulation through every chain passed on the final
 netlist, and so did the memory BIST, in which `bist_done` rose 2,570 cycles
 of `clk` after `bist_start` on an idle block.
 

@@ -395,7 +395,7 @@ therefore holds `test_mode` and `scan_en` high for half of the time in
 functional operation, changes `bist_start` and every AXI4-Lite input at
 random, and changes the stream data whether or not a beat is valid. No
 sequence at the ports can produce such a load. The virus is the worst legal
-load and remains the worst case on record. In run R8 it drew 46.34 mW at the
+load and remains the worst case on record. In run R9 it drew 46.34 mW at the
 slow corner (an estimate, because the SRAM views are typical and abstract),
 with a worst drop of 1.78% on VDD and 1.85% on VSS at the virus power and
 2.22% and 2.31% at 1.25 times, against the limits of 2.4% and 3%.
@@ -502,8 +502,10 @@ had 27 ps of slack and the worst path into one -2 ps, so a lead near 110 ps
 shares the cycle evenly between the two, and it also covers the hold time of
 the macro inputs. After the tree, a macro whose clock arrives more than
 15 ps before its target gets delay buffers at its gate's clock input. A
-macro cannot be made earlier than the sized gate allows, and on the trial
-tree every macro came within 5 ps of its target without a delay buffer.
+macro cannot be made earlier than the sized gate allows. In run R8 every
+macro came 4 to 20 ps after its target on the tree stage's estimate, so none
+needed a delay buffer, and the extracted leads of the final database were
+91.2 to 115.5 ps.
 
 `ctl_clk` has its own small tree at the east end. Both clocks come from one
 generator, but the control tree arrives about 95 ps ahead of the core tree,

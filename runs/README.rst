@@ -479,3 +479,16 @@ tree, where hold is not meaningful. Cell area leaves out the macros.
      - 73,952 cells, 10 macros
      - 11,791
      - `closure-r8.rst`
+   * - R9
+     - `make signoff` on a clean clone of dcad11d (release 1.1), 8
+       threads, one invocation, `record` compared
+     - GDS and sign-off: SIGNOFF PASS, 30 checks passed, own checks
+       passed, exit status 0; R8 repeated exactly
+     - +7.1
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0 router faults, DRC passed
+     - 73,952 cells, 10 macros
+     - 11,791
+     - `closure-r9.rst`

@@ -10,56 +10,53 @@ clock, a 500 MHz AXI4-Lite control clock and ten SRAM macros, implemented with
 OpenROAD-flow-scripts and the project's own floorplan, power-grid and scan
 scripts.
 
-![R8, routed: scan flops by unit around the macro row](runs/r8-final.png)
+![R9, routed: scan flops by unit around the macro row (the picture of R8, which R9 repeated)](runs/r8-final.png)
 
-The block is signed off: run R8, one `make signoff` on a clean clone of
-commit ac7e5db with an empty build folder, gave `SIGNOFF PASS` at `clat`
-with 29 checks passed in every mode and corner, and every own check passed
-(scan shift through all eight chains and memory BIST on the final netlist,
-the four-state reset check, SLVT share, utilization, clock insertion, skew
-and macro lead). The committed views equal the rebuilt ones byte for byte.
-`make signoff` itself exited with status 1 in R8, because
-`scripts/signoff.sh` compared the whole verdict line with `SIGNOFF PASS`;
-commit 6cc51ed fixed the comparison, and R8r, the same clone's
-`make signoff` again after it (no stage rebuilt), gave `SIGNOFF PASS` with
-30 checks passed, `record` among them, and exited with status 0. The RTL
-is frozen, with an outline of 355.320 x 88.830 um. The SRAM views are abstract and typical only, so every
-figure that passes through a macro (timing, power, drop) is an estimate.
+The block is signed off. Run R9, the release run of release 1.1, one
+`make signoff` on a clean clone of commit dcad11d with an empty build
+folder, gave `SIGNOFF PASS` at `clat` with 30 checks passed in every mode
+and corner, and every own check passed (scan shift through all eight chains
+and memory BIST on the final netlist, the four-state reset check, SLVT
+share, utilization, clock insertion, skew and macro lead). It repeated run
+R8 (commit ac7e5db) exactly, and the committed views equal the rebuilt ones
+byte for byte. The RTL is frozen, with an outline of 355.320 x 88.830 um.
+The SRAM views are abstract and typical only, so every figure that passes
+through a macro (timing, power, drop) is an estimate.
 
 ## Targets and measured results
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; frozen, antenna, levels, faults and record not applicable | ac7e5db, run R8 |
-| upstream throughput (`up_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | ac7e5db, run R8 |
-| downstream throughput (`down_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | ac7e5db, run R8 |
-| upstream latency (`up_latency_cycles`) | at most 12 | 9 | ac7e5db, run R8 |
-| downstream latency (`down_latency_cycles`) | at most 12 | 12 | ac7e5db, run R8 |
-| testbench runs, RTL and both netlists | all pass | 16 of 16 bench items; 24 of 24 gate-level items | ac7e5db, run R8 |
-| line and branch coverage | 90% | 99.2% lines, 98.8% branches | ac7e5db, run R8 |
-| mutants, all modules | 26 of 30 | 28 of 30, passed | 4ad3ad4, run R8s |
-| mutants, control logic | 14 of 20 | 19 of 20, passed (17 of 20 in run R8) | 4ad3ad4, run R8s |
-| RTL against the netlist | every register matched | passed; 14 constant registers listed as folded | ac7e5db, run R8 |
-| instances | about 50,000 | 73,952 cells placed (taps and fill not counted), 10 macros | ac7e5db, run R8 |
-| utilization | 53% at placement | 53.1% at floorplan; 50.2% of the core less macros after routing | ac7e5db, run R8, `scripts/check_cells.py` |
-| outline | 4:1, 31,563.0 to 31,563.2 um2 | 355.320 x 88.830 um die, 31,563.1 um2 | ac7e5db, run R8 |
-| setup, every mode, SS | 0 ps | +7.1 ps (func) | ac7e5db, run R8 |
-| hold, every mode, FF, TT and SS | 0 ps | +3.4 ps at FF, +8.3 ps at TT, +11.7 ps at SS | ac7e5db, run R8 |
-| port skew | within 5% of the period or 30 ps of the mean | 47.9 ps at FF, 42.3 ps at TT, 36.9 ps at SS (limit 50 ps), passed | ac7e5db, run R8 |
-| clock-pin slew at TT | at most 60 ps | 42.7 ps, no pin over | ac7e5db, run R8 |
-| signal slew | at most 320 ps | no pin over, every corner | ac7e5db, run R8 |
-| clock insertion delay, SS | at most 400 ps | 395.8 ps `clk`, 313.8 ps `ctl_clk` | ac7e5db, run R8, `scripts/check_clock.tcl` |
-| clock skew over all registers, SS | at most 100 ps | 76.8 ps `clk`, 32.4 ps `ctl_clk` | ac7e5db, run R8, `scripts/check_clock.tcl` |
-| macro clock lead | 110 +/- 30 ps | 91.2 to 115.5 ps | ac7e5db, run R8, `scripts/check_clock.tcl` |
-| SLVT share | at most 25% | 5.3% | ac7e5db, run R8, `scripts/check_cells.py` |
-| static IR drop, VDD, at the virus power (46.3 mW, estimate) | at most 2.4% | 11.19 mV, 1.78% | ac7e5db, run R8, `make handoff` |
-| static IR drop, VSS, at the virus power | at most 2.4% | 11.66 mV, 1.85% | ac7e5db, run R8, `make handoff` |
-| static IR drop, VDD, at 1.25 times the virus power (57.9 mW) | at most 3% | 13.99 mV, 2.22% | ac7e5db, run R8, `make handoff` |
-| static IR drop, VSS, at 1.25 times the virus power | at most 3% | 14.57 mV, 2.31% | ac7e5db, run R8, `make handoff` |
-| DRC, routing, LVS | clean | 0 router faults, DRC passed (0 beyond the stock markers), LVS passed (metal traced, no device deck) | ac7e5db, run R8 |
-| scan shift through all chains, final netlist | pass | 8 chains of 1,965 or 1,966 flops and 443 flops pass | ac7e5db, run R8, `tests/gatelevel/run.sh` |
-| memory BIST, final netlist | pass | pass after 2,570 cycles | ac7e5db, run R8, `tests/gatelevel/run.sh` |
-| no control output unknown after reset | pass | pass (RTL) | ac7e5db, run R8, `tests/xcheck/run.sh` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; frozen, antenna, levels and faults not applicable | dcad11d, run R9 |
+| upstream throughput (`up_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | dcad11d, run R9 |
+| downstream throughput (`down_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | dcad11d, run R9 |
+| upstream latency (`up_latency_cycles`) | at most 12 | 9 | dcad11d, run R9 |
+| downstream latency (`down_latency_cycles`) | at most 12 | 12 | dcad11d, run R9 |
+| testbench runs, RTL and both netlists | all pass | 16 of 16 bench items; 24 of 24 gate-level items | dcad11d, run R9 |
+| line and branch coverage | 90% | 99.2% lines, 98.8% branches | dcad11d, run R9 |
+| mutants, all modules | 26 of 30 | 28 of 30, passed | dcad11d, run R9 |
+| mutants, control logic | 14 of 20 | 19 of 20, passed | dcad11d, run R9 |
+| RTL against the netlist | every register matched | passed; 14 constant registers listed as folded | dcad11d, run R9 |
+| instances | about 50,000 | 73,952 cells placed (taps and fill not counted), 10 macros | dcad11d, run R9 |
+| utilization | 53% at placement | 53.1% at floorplan; 50.2% of the core less macros after routing | dcad11d, run R9, `scripts/check_cells.py` |
+| outline | 4:1, 31,563.0 to 31,563.2 um2 | 355.320 x 88.830 um die, 31,563.1 um2 | dcad11d, run R9 |
+| setup, every mode, SS | 0 ps | +7.1 ps (func) | dcad11d, run R9 |
+| hold, every mode, FF, TT and SS | 0 ps | +3.4 ps at FF, +8.3 ps at TT, +11.7 ps at SS | dcad11d, run R9 |
+| port skew | within 5% of the period or 30 ps of the mean | 47.9 ps at FF, 42.3 ps at TT, 36.9 ps at SS (limit 50 ps), passed | dcad11d, run R9 |
+| clock-pin slew at TT | at most 60 ps | 42.7 ps, no pin over | dcad11d, run R9 |
+| signal slew | at most 320 ps | no pin over, every corner | dcad11d, run R9 |
+| clock insertion delay, SS | at most 400 ps | 395.8 ps `clk`, 313.8 ps `ctl_clk` | dcad11d, run R9, `scripts/check_clock.tcl` |
+| clock skew over all registers, SS | at most 100 ps | 76.8 ps `clk`, 32.4 ps `ctl_clk` | dcad11d, run R9, `scripts/check_clock.tcl` |
+| macro clock lead | 110 +/- 30 ps | 91.2 to 115.5 ps | dcad11d, run R9, `scripts/check_clock.tcl` |
+| SLVT share | at most 25% | 5.3% | dcad11d, run R9, `scripts/check_cells.py` |
+| static IR drop, VDD, at the virus power (46.3 mW, estimate) | at most 2.4% | 11.19 mV, 1.78% | dcad11d, run R9, `make handoff` |
+| static IR drop, VSS, at the virus power | at most 2.4% | 11.66 mV, 1.85% | dcad11d, run R9, `make handoff` |
+| static IR drop, VDD, at 1.25 times the virus power (57.9 mW) | at most 3% | 13.99 mV, 2.22% | dcad11d, run R9, `make handoff` |
+| static IR drop, VSS, at 1.25 times the virus power | at most 3% | 14.57 mV, 2.31% | dcad11d, run R9, `make handoff` |
+| DRC, routing, LVS | clean | 0 router faults, DRC passed (0 beyond the stock markers), LVS passed (metal traced, no device deck) | dcad11d, run R9 |
+| scan shift through all chains, final netlist | pass | 8 chains of 1,965 or 1,966 flops and 443 flops pass | dcad11d, run R9, `tests/gatelevel/run.sh` |
+| memory BIST, final netlist | pass | pass after 2,570 cycles | dcad11d, run R9, `tests/gatelevel/run.sh` |
+| no control output unknown after reset | pass | pass (RTL) | dcad11d, run R9, `tests/xcheck/run.sh` |
 
 Runs are recorded in [runs/](runs/README.rst). Figures from the unit-level
 timing scripts of the development are not in this table.
@@ -74,14 +71,11 @@ floorplan, scan, scan-enable tree, clock tree steps (outlying registers
 moved to nearer leaves, long leaves split behind their buffer, SLVT tree
 buffers) and macro lead, the M8 and M9 grid, calibrated parasitic estimates
 and margins, and the ECO stage on the routed database. Sign-off passed in
-run R8 from a clean checkout, and `make handoff` writes every hand-off view.
-
-After R8 the bench gained two cases that catch two of the mutants that
-survived R8's draw; the specification's test section lists the three left,
-with the reason that no test at the ports can see them. Run R8s,
-`make signoff` in R8's clone with those cases (no stage rebuilt), gave
-`SIGNOFF PASS` with 30 checks passed and 19 of the 20 control mutants
-caught.
+run R8 from a clean checkout and again in run R9, the release run of
+release 1.1, which also holds the two bench cases added after R8 for
+mutants that survived its draw. The specification's test section lists the
+three survivors left, with the reason that no test at the ports can see
+them. `make handoff` writes every hand-off view.
 
 Open and thin: the port skew passes by 2.1 ps at FF and hold at FF by
 3.4 ps, both held by the ECO's threshold swaps of the tree; a flat
@@ -95,8 +89,8 @@ reassembled datagram, holds `wan_in` below one beat per cycle (0.58 at
 worst), and the bench reports throughput as a figure only. The sign-off's
 DRC reads a sample of the die's windows, its LVS traces metal only (the
 kit has no device deck), and its RTL comparison leaves 138 of 45,190
-compare points to random simulation; [the record of run R8](runs/closure-r8.rst) lists what it
-left out.
+compare points to random simulation. [The record of run R9](runs/closure-r9.rst)
+lists what it left out.
 
 ## Documents
 
@@ -151,7 +145,8 @@ the final netlist in Icarus, the four-state reset check, the SLVT share and
 utilization, and the clock insertion delay, skew and macro lead), and last
 every hand-off view. `SIGNOFF_JOBS` sets the sign-off's job count and
 `SIGNOFF_ARGS` passes options such as `--record`. It takes about three
-hours on 8 threads (3 h 19 min in run R8, alone on the machine).
+hours on 8 threads (3 h 19 min in run R8, alone on the machine, and
+3 h 45 min in run R9 beside other runs).
 
 `make handoff` writes into build/handoff/ the GDS, the netlist with and
 without physical cells, the abstract LEF, Liberty models at SS, TT and FF in
@@ -171,7 +166,7 @@ same commits where a clone carries tags, but nothing here depends on them.
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | fc62799 | R3 | not signed off: SIGNOFF FAIL |
-| 1.1 | named after its release run | R9 | to be recorded |
+| 1.1 | dcad11d | R9 | signed off: SIGNOFF PASS, and `--release` SIGNOFF PASS |
 
 Release 1.0 holds the frozen RTL, its testbench and the flow that built
 run R3, with the hand-off views of that run. `make signoff` gave SIGNOFF
@@ -187,8 +182,13 @@ and the LEF and Liberty views in views/, and `make handoff` writes every
 other hand-off view from its build. Against release 1.0 it keeps the RTL
 and changes the flow, the bench's cases and the flow-only hold margin
 between the two clocks in the constraints (the sign-off's modes read the
-same constraints as before). The figures of its release run stand in the
-table above once that run is recorded.
+same constraints as before). Its release run R9, `make signoff` on a clean
+clone of dcad11d, gave SIGNOFF PASS with 30 checks passed and every own
+check passing, and `signoff run signoff/clat.toml --release` on that build
+gave SIGNOFF PASS with 30 checks passed and no line failing. The table above
+gives its figures, and [its record](runs/closure-r9.rst) compares them with
+run R8's. The commit after dcad11d that records R9 changes only documents
+and runs/.
 
 What the sign-off of release 1.1 leaves out, and what stands thin:
 
