@@ -54,7 +54,7 @@ through a macro (timing, power, drop) is an estimate.
 | static IR drop, VDD, at 1.25 times the virus power (57.9 mW) | at most 3% | 13.99 mV, 2.22% | dcad11d, run R9, `make handoff` |
 | static IR drop, VSS, at 1.25 times the virus power | at most 3% | 14.57 mV, 2.31% | dcad11d, run R9, `make handoff` |
 | DRC, routing, LVS | clean | 0 router faults, DRC passed (0 beyond the stock markers), LVS passed (metal traced, no device deck) | dcad11d, run R9 |
-| scan shift through all chains, final netlist | pass | 8 chains of 1,965 or 1,966 flops and 443 flops pass | dcad11d, run R9, `tests/gatelevel/run.sh` |
+| scan shift through all chains, final netlist | pass | 7 chains of 1,965 or 1,966 flops and one of 443 flops, all pass | dcad11d, run R9, `tests/gatelevel/run.sh` |
 | memory BIST, final netlist | pass | pass after 2,570 cycles | dcad11d, run R9, `tests/gatelevel/run.sh` |
 | no control output unknown after reset | pass | pass (RTL) | dcad11d, run R9, `tests/xcheck/run.sh` |
 
