@@ -1,38 +1,42 @@
-# Long leaf nets are split first, so that the scan chains are regrouped by
-# the leaves that the tree ends with.
-source $::env(CLAT_ROOT)/flow/clock_leaves.tcl
+# The builder's tree gets its leaf repairs and SLVT buffers here. The drawn
+# tree (clock_tree.tcl) is sized as it is built and needs neither.
+if {$::env(CLOCK_TREE) eq "builder"} {
+  # Long leaf nets are split first, so that the scan chains are regrouped by
+  # the leaves that the tree ends with.
+  source $::env(CLAT_ROOT)/flow/clock_leaves.tcl
 
-# clock buffers in SLVT
-# The tree's buffers and inverters take the SLVT twin of their LVT cell, which
-# has the same outline and pins and about 12% less delay. The whole tree scales
-# with it: on run R5's tree with the leaf steps above, a global-route reading
-# at the slow corner put the latest register 59 ps earlier (473.8 to 414.9 ps),
-# the spread over the registers at 92.0 ps instead of 110.1 ps, and the port
-# registers within 38.5 ps of their mean instead of 49.2 ps. The clock gates
-# stay LVT: in the same reading SLVT gates moved the gated registers ahead of
-# the free ones and widened the spread to 98.6 ps. The delay buffers added
-# below (macro lead, control clock) stay LVT, since they are counted to a
-# target.
-set clock_cells_slvt 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {![regexp {^(BUF|INV|CKINV).*_ASAP7_75t_L$} $master_name]} continue
-  set clock_output [llength [get_pins -quiet -of_objects [get_cells [$inst getName]] \
-    -filter "is_clock==1 && direction==output"]]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      set clock_output 1
+  # clock buffers in SLVT
+  # The tree's buffers and inverters take the SLVT twin of their LVT cell, which
+  # has the same outline and pins and about 12% less delay. The whole tree scales
+  # with it: on run R5's tree with the leaf steps above, a global-route reading
+  # at the slow corner put the latest register 59 ps earlier (473.8 to 414.9 ps),
+  # the spread over the registers at 92.0 ps instead of 110.1 ps, and the port
+  # registers within 38.5 ps of their mean instead of 49.2 ps. The clock gates
+  # stay LVT: in the same reading SLVT gates moved the gated registers ahead of
+  # the free ones and widened the spread to 98.6 ps. The delay buffers added
+  # below (macro lead, control clock) stay LVT, since they are counted to a
+  # target.
+  set clock_cells_slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV).*_ASAP7_75t_L$} $master_name]} continue
+    set clock_output [llength [get_pins -quiet -of_objects [get_cells [$inst getName]] \
+      -filter "is_clock==1 && direction==output"]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_output 1
+      }
     }
+    if {!$clock_output} continue
+    set twin [[ord::get_db] findMaster [string range $master_name 0 end-1]SL]
+    if {$twin eq "NULL"} {
+      utl::error FLW 640 "clock buffers: no SLVT twin of $master_name"
+    }
+    $inst swapMaster $twin
+    incr clock_cells_slvt
   }
-  if {!$clock_output} continue
-  set twin [[ord::get_db] findMaster [string range $master_name 0 end-1]SL]
-  if {$twin eq "NULL"} {
-    utl::error FLW 640 "clock buffers: no SLVT twin of $master_name"
-  }
-  $inst swapMaster $twin
-  incr clock_cells_slvt
+  puts "clock buffers: $clock_cells_slvt tree cells swapped to SLVT"
 }
-puts "clock buffers: $clock_cells_slvt tree cells swapped to SLVT"
 
 source $::env(CLAT_ROOT)/flow/scan_reorder.tcl
 

@@ -8,11 +8,16 @@ FLOW_HOME ?= /opt/orfs/flow
 # line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# clock tree: the tree builder's (builder) or the one drawn along the macro
+# row by clock_tree.tcl (designed)
+FLOW_CLOCK_TREE ?= builder
+
 # ORFS runs its own steps in order, one OpenROAD at a time.
 FLOW_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  CLOCK_TREE=$(FLOW_CLOCK_TREE)
 
 FLOW_SYNTH_INPUTS = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)) \
   $(FLOW_ROOT)/constraints/clat.sdc \
@@ -37,6 +42,8 @@ FLOW_CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb \
   $(FLOW_ROOT)/flow/config.mk \
   $(FLOW_ROOT)/flow/set_rc.tcl \
   $(FLOW_ROOT)/flow/cts_post.tcl \
+  $(FLOW_ROOT)/flow/cts.tcl \
+  $(FLOW_ROOT)/flow/clock_tree.tcl \
   $(FLOW_ROOT)/flow/clock_leaves.tcl \
   $(FLOW_ROOT)/flow/scan_reorder.tcl
 FLOW_GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb \
@@ -59,10 +66,10 @@ FLOW_FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb \
 
 # A digest is rewritten only when the content of its inputs changed, so
 # make sees a new time stamp only then. The settings made here are part of
-# it.
+# it, and so is the second argument where given.
 define flow_digest
 	@mkdir -p $(@D)
-	@{ echo '$(FLOW_DONT_USE)'; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo '$(FLOW_DONT_USE)'; $(if $(2),echo '$(2)';) sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -98,10 +105,15 @@ $(FLOW_STAMPS)/place: $(FLOW_STAMPS)/place.sha
 	touch $@
 
 $(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/place flow_always
-	$(call flow_digest,$(FLOW_CTS_INPUTS))
+	$(call flow_digest,$(FLOW_CTS_INPUTS),$(filter-out builder,$(FLOW_CLOCK_TREE)))
 
 $(FLOW_STAMPS)/cts: $(FLOW_STAMPS)/cts.sha
+ifeq ($(FLOW_CLOCK_TREE),designed)
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(FLOW_ORFS) do-4_cts
+else
 	$(FLOW_ORFS) do-cts
+endif
 	touch $@
 
 $(FLOW_STAMPS)/grt.sha: $(FLOW_STAMPS)/cts flow_always

@@ -17,6 +17,17 @@ colours = {
     "u_counters": 0x00a0a0,
     "u_bist": 0xff80c0,
     "pin": 0xffff00,
+    "clock_root": 0xffff00,
+    "clock_root_wire": 0xffff00,
+    "clock_trunk": 0xffff00,
+    "clock_trunk_wire": 0xffff00,
+    "clock_tap": 0xff8000,
+    "clock_tap_wire": 0xff8000,
+    "clock_branch": 0x40c0ff,
+    "clock_branch_wire": 0x40c0ff,
+    "clock_leaf": 0x40c040,
+    "clock_gate": 0xff40ff,
+    "clock_other": 0xff4040,
 }
 default_colour = 0xb0b0b0
 
