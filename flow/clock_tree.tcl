@@ -212,6 +212,43 @@ proc clock_leaves {port taps} {
   return [list $leaves $macro_gates]
 }
 
+# Scan enable of a gate copy. A copy far from its gate would load the
+# gate's scan-enable leaf with a long wire (in trial D3 two such nets reached
+# 331 ps of slew at the slow corner), so a copy whose gate takes scan_en takes
+# it from the nearest leaf of the scan-enable tree. A gate whose scan enable
+# is some other net keeps it for its copies.
+set clock_scan_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_leaf_* [$inst getName]]} {
+    lappend clock_scan_leaves [list [[$inst findITerm Y] getNet] {*}[clock_centre $inst]]
+  }
+}
+
+proc clock_scan_enable {net x y} {
+  set source $net
+  while {[llength [$source getBTerms]] == 0} {
+    set driver [$source getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set source [[[$driver getInst] findITerm A] getNet]
+  }
+  if {[[lindex [$source getBTerms] 0] getName] ne "scan_en"} {
+    return $net
+  }
+  set best $net
+  set distance {}
+  foreach leaf $::clock_scan_leaves {
+    lassign $leaf leaf_net leaf_x leaf_y
+    set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance eq "" || $d < $distance} {
+      set distance $d
+      set best $leaf_net
+    }
+  }
+  return $best
+}
+
 # Leaf drivers: a buffer for free registers; for gated ones the gate itself
 # for its first cluster and a copy for each further one.
 proc clock_drivers {port leaves} {
@@ -238,9 +275,8 @@ proc clock_drivers {port leaves} {
         dict incr copies [$gate getName]
         set copy [dict get $copies [$gate getName]]
         set inst [clock_cell [clock_leaf_gate [llength $sinks]] "[$gate getName]_copy_$copy" $x $y]
-        foreach pin {ENA SE} {
-          clock_connect [$inst findITerm $pin] [[$gate findITerm $pin] getNet]
-        }
+        clock_connect [$inst findITerm ENA] [[$gate findITerm ENA] getNet]
+        clock_connect [$inst findITerm SE] [clock_scan_enable [[$gate findITerm SE] getNet] $x $y]
         set output [clock_net "[$gate getName]_copy_${copy}_net"]
         clock_connect [$inst findITerm GCLK] $output
       }

@@ -12,12 +12,20 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # row by clock_tree.tcl (designed)
 FLOW_CLOCK_TREE ?= builder
 
+# With the drawn tree, repair after global route works to a hold margin of
+# 22 ps in place of 15 ps. In trial D3, at 15 ps, the extracted hold slack
+# at the fast corner came to -2.2 ps at bank 0's write data, and the release
+# holds hold at +5 ps or more at every corner.
+ifeq ($(FLOW_CLOCK_TREE),designed)
+FLOW_TREE_SETTINGS = HOLD_SLACK_MARGIN=22
+endif
+
 # ORFS runs its own steps in order, one OpenROAD at a time.
 FLOW_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-  CLOCK_TREE=$(FLOW_CLOCK_TREE)
+  CLOCK_TREE=$(FLOW_CLOCK_TREE) $(FLOW_TREE_SETTINGS)
 
 FLOW_SYNTH_INPUTS = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)) \
   $(FLOW_ROOT)/constraints/clat.sdc \
@@ -105,7 +113,7 @@ $(FLOW_STAMPS)/place: $(FLOW_STAMPS)/place.sha
 	touch $@
 
 $(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/place flow_always
-	$(call flow_digest,$(FLOW_CTS_INPUTS),$(filter-out builder,$(FLOW_CLOCK_TREE)))
+	$(call flow_digest,$(FLOW_CTS_INPUTS),$(filter-out builder,$(FLOW_CLOCK_TREE)) $(FLOW_TREE_SETTINGS))
 
 $(FLOW_STAMPS)/cts: $(FLOW_STAMPS)/cts.sha
 ifeq ($(FLOW_CLOCK_TREE),designed)
@@ -117,7 +125,7 @@ endif
 	touch $@
 
 $(FLOW_STAMPS)/grt.sha: $(FLOW_STAMPS)/cts flow_always
-	$(call flow_digest,$(FLOW_GRT_INPUTS))
+	$(call flow_digest,$(FLOW_GRT_INPUTS),$(FLOW_TREE_SETTINGS))
 
 $(FLOW_STAMPS)/grt: $(FLOW_STAMPS)/grt.sha
 	$(FLOW_ORFS) do-5_1_grt
