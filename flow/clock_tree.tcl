@@ -559,3 +559,46 @@ foreach tap $clock_taps {
   puts [format "clock tree: %s %s, registers at %.1f ps" [$tap getName] [[$tap getMaster] getName] \
     [dict get $means [$tap getName]]]
 }
+
+# register delay
+# A macro clock passes two cells and a register clock five, but the macro
+# root's net runs the length of the row, and in trial D3 it read about 20 ps
+# later on the far banks once extracted than on this estimate, which left
+# the banks 61 to 87 ps ahead of the register mean against the 110 ps lead.
+# Buffers between the pin and the register root delay every register, not
+# the macros, until the macros' mean lead on the estimate reaches 125 ps;
+# the macro lead step after the tree trims macros that then come too early.
+proc clock_mean_lead {} {
+  set registers {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend registers $pin
+    }
+  }
+  set macro_pins {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend macro_pins [clock_pin $inst [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return [expr {[clock_mean_arrival $registers] - [clock_mean_arrival $macro_pins]}]
+}
+
+set clock_root [$block findInst clk_root]
+set clock_delays 0
+set lead [clock_mean_lead]
+while {$lead < 125.0 && $clock_delays < 4} {
+  set input [$clock_root findITerm A]
+  lassign [clock_centre $clock_root] x y
+  set net [clock_buffer BUFx12f_ASAP7_75t_L clk_root_delay_$clock_delays $x $y [$input getNet]]
+  clock_connect $input $net
+  incr clock_delays
+  detailed_placement
+  estimate_parasitics -placement
+  set lead [clock_mean_lead]
+}
+puts [format "clock tree: %d delay buffers ahead of the register root, macros %.1f ps ahead of the register mean" \
+  $clock_delays $lead]
