@@ -123,9 +123,11 @@ switch $::env(CHECK) {
     if {$bare ne {}} {
       fail "[llength $bare] pins have no activity, for example [lindex $bare 0]"
     }
-    set total [lindex [sta::design_power [sta::cmd_scene]] 3]
-    puts [format "activity: total power %.3f mW at SS, sign-off %.3f mW" [expr {$total * 1e3}] $::env(POWER_MW)]
-    if {abs($total * 1e3 - $::env(POWER_MW)) > 0.02 * $::env(POWER_MW)} {
+    set total [expr {[lindex [sta::design_power [sta::cmd_scene]] 3] * 1e3}]
+    set expected [expr {$::env(POWER_MW) - $::env(MACRO_SWITCHING_MW)}]
+    puts [format "activity: total power %.3f mW at SS, sign-off %.3f mW less %.3f mW of macro output switching" \
+      $total $::env(POWER_MW) $::env(MACRO_SWITCHING_MW)]
+    if {abs($total - $expected) > 0.02 * $expected} {
       fail "the power with this activity differs from the sign-off's by more than 2%"
     }
   }

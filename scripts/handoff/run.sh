@@ -178,8 +178,17 @@ wait
 names="lef liberty_SS liberty_TT liberty_FF sdc_func sdc_shift sdc_bist spef_SS spef_TT spef_FF"
 if [ "$signoff_ready" -eq 1 ]; then
   power_mw=$("$python" -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' "$signoff/report.json")
+  # OpenSTA takes no activity on the output pins of the kit's macros, whose
+  # Liberty gives those pins no function, so the switching of the macros'
+  # output nets is left out of the readback's expected power.
+  macro_switching_mw=$("$python" -c '
+import csv, sys
+rows = csv.DictReader(open(sys.argv[1]), delimiter="\t")
+print(sum(float(row["switching_w"]) for row in rows if row["cell"].startswith("fake")) * 1e3)' \
+    "$signoff/power/instances.tsv")
   readback activity env CHECK=activity VIEW="$out/clat_virus_activity.tcl" NETLIST="$out/clat.v" \
-    SPEF="$out/clat_SS.spef" SDC="$out/clat_func.sdc" POWER_MW="$power_mw" "${sta_script[@]}" "$here/readback.tcl"
+    SPEF="$out/clat_SS.spef" SDC="$out/clat_func.sdc" POWER_MW="$power_mw" \
+    MACRO_SWITCHING_MW="$macro_switching_mw" "${sta_script[@]}" "$here/readback.tcl"
   names="$names activity"
 fi
 for name in $names; do
