@@ -6,8 +6,11 @@ Each finding below had a failing case, which was worked through the plan by
 hand. The plan was changed as stated, and the named test or run covers the
 fix. Cases 14 to 16 came from a second reading of the plan and the
 requirements, cases 17 to 25 from the review of the first full run (R2),
-whose sign-off and reports are the failing cases, and cases 26 to 30 from
-the sign-off of later runs.
+whose sign-off and reports are the failing cases, cases 26 to 30 from
+the sign-off of later runs, cases 31 to 35 from the review of the clock
+tree plan that replaces the tree builder's tree, which the reviewer worked
+through on a model of the planned tree timed with the kit's Liberty, and
+cases 36 to 38 from the sign-off of that tree's trial D3.
 
 Test names refer to runs of the top-level testbench (`+test=NAME`) and to the
 named cases printed inside them (`case NAME`).
@@ -287,3 +290,78 @@ named cases printed inside them (`case NAME`).
        launch, within setup, hold and the own clock targets.
      - runs/clock-leaves.rst; trial R7e (port skew 47.9 ps, hold +3.4 ps);
        run R8 from a clean checkout repeated both (runs/closure-r8.rst)
+   * - 31
+     - The macro lead is made of cell stages, so it scales with the corner:
+       a plan lead of 109 to 132 ps at SS is 74 to 96 ps at TT and 55 to
+       76 ps at FF, and delay buffers can only shorten a lead.
+     - medium
+     - The lead of 110 +/- 30 ps is a figure of the slow corner, and the
+       bank paths at TT and FF are judged by the timing sign-off. The macro
+       gates hang on a root of their own beside the register root, three
+       stages above the registers' leaf drivers, so the lead comes out long
+       and delay buffers trim it.
+     - own clock check at SS; timing sign-off in every mode and corner
+   * - 32
+     - A clock gate with one sink takes 24.4 ps at SS against 55.8 ps for a
+       full cluster, and a scan hop at FF from such a cluster on one tap to
+       a full cluster on another tap has -8.5 ps of hold slack.
+     - medium
+     - Clusters of at most four sinks hang on branches of their own, and
+       each branch is sized so that branch and leaf together take the same
+       90 ps at SS.
+     - tree stage log (stage delays); hold in the timing sign-off
+   * - 33
+     - With 24 sinks at TT an `ICGx1` gives 149 ps of clock-pin slew and an
+       `ICGx2` 76 ps, against the limit of 60 ps.
+     - low
+     - Clusters hold at most 20 sinks, gates start at a size set by their
+       sink count, and sizing rejects any size over 55 ps of slew at SS at a
+       register clock pin.
+     - clock-pin slew in the timing sign-off (`clocks`)
+   * - 34
+     - The spine tap, 88.8 um from the east trunk with the beat-buffer gates
+       on the same wire, is the latest tap, 22.3 ps after the earliest.
+     - low
+     - The macro gates left the trunk nets for their own root. Each tap is
+       sized to its stage delay, and the taps' register means are written to
+       the stage log. A balance by smaller tap buffers and delay buffers
+       (trial D1) moved every register about 95 ps later and was dropped;
+       in D3 the taps' means spread over 23 ps on the estimate.
+     - runs/drawn-tree.rst (D1, D3)
+   * - 35
+     - About 900 leaf drivers over 33 branch regions is 27 a region, so
+       branches split, and a `BUFx12f` branch driving 24 clock gates (2.06 fF
+       each) gives 64.6 ps of slew at their clock pins at TT.
+     - low
+     - A branch drives at most 20 leaf drivers and is sized within a slew
+       limit of 70 ps at SS at its loads, which chose `BUFx16f` or `BUFx24`
+       for most full branches.
+     - tree stage log; clock-pin slew in the timing sign-off
+   * - 36
+     - In trial D3 the banks came 61 to 87 ps ahead of the register mean at
+       SS (lead 110 +/- 30 ps), and at FF bank 0's and bank 1's clocks came
+       after their write-queue registers, so five write-data inputs missed
+       hold by up to 2.2 ps. The macro root's net along the row read 20 to
+       25 ps later once extracted than estimated.
+     - high
+     - Buffers ahead of the register root delay the registers until the
+       macros lead by 125 ps on the estimate, and the repair after global
+       route works to a hold margin of 18 ps with the drawn tree.
+     - runs/drawn-tree.rst (D3, D5); own clock check; hold in the timing
+       sign-off
+   * - 37
+     - In D3 six scan-enable pins of clock gates reached 331 ps of slew
+       (limit 320 ps): the copies of a gate took its own scan-enable net, so
+       a gate's leaf of the scan-enable tree drove up to 35 copies across
+       the block.
+     - high
+     - A copy takes `scan_en` from the nearest leaf of the scan-enable tree.
+     - runs/drawn-tree.rst (D5); slew in the timing sign-off (`electrical`)
+   * - 38
+     - A cell swap drops the estimate of the net at the cell's input, so the
+       taps of trial D2 were sized on branch nets without wire and came out
+       as `BUFx2` and `BUFx3`, with their registers about 90 ps late.
+     - medium
+     - The tree script estimates the parasitics again after sizing each
+       level.
+     - runs/drawn-tree.rst (D2, D3); tree stage log (tap means)

@@ -111,9 +111,13 @@ payload toggling on most beats. In it the banks are accessed in 0.376 to
 0.388 of the cycles, the downstream beat buffer in 0.784 and the upstream one
 in 0.306. Its power is given below as the sign-off's power check computes it,
 and as the hand-off activity file gives it on the final netlist with
-`clat_SS.spef` (`power/groups.rpt`), which reads about 1.7% lower. Every
-power and drop figure in these notes is an estimate, because the SRAM views
-are abstract and typical-only.
+`clat_SS.spef` (`power/groups.rpt`), which reads about 1.7% lower. Most of
+the difference (0.56 of 0.78 mW, the macro row below) is the switching of
+the macros' read-data nets: OpenSTA takes no activity on the output pins of
+the kit's macros, whose Liberty gives those pins no function, so the nets
+count as idle when the file is read. Every power and drop figure in these
+notes is an estimate, because the SRAM views are abstract and
+typical-only.
 
 .. list-table:: Power of the virus workload in mW at the slow corner, run R9
    :header-rows: 1

@@ -580,6 +580,92 @@ between two branches to about 40 ps, a skew of at most 100 ps over all
 registers of a clock, and every macro within 30 ps of its 110 ps lead. Skew
 at the port registers is judged by the sign-off command.
 
+Drawn tree
+~~~~~~~~~~
+
+With `FLOW_CLOCK_TREE=designed` the flow draws both trees by script after
+placement (`flow/clock_tree.tcl`) in place of the tree builder. The tree has
+the same levels everywhere, so that gated and free registers of one region
+share the tree down to their branch, and all of it is LVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 20
+
+   * - level
+     - place and loads
+     - cells
+   * - root
+     - at the spine in the middle of the macro row, fed from the `clk` pin
+     - `BUFx24`
+   * - trunk
+     - in the channels of slices 1 and 6, 88.8 um either side of the root.
+       The west trunk drives the taps of the west end and channels 0 to 3,
+       the east trunk those of the spine, channels 4 to 7 and the east end
+     - `BUFx16f`
+   * - tap
+     - one in each gap of the macro row (eight slice channels and the
+       spine) and one at each end, in the middle of the row
+     - `BUFx6f` to `BUFx24`
+   * - branch
+     - one for each band (north, macro row, south) of a tap's region, with
+       at most 20 leaf drivers at their mean position
+     - `BUFx2` to `BUFx24`
+   * - leaf
+     - a buffer for a cluster of free registers, a clock gate for a cluster
+       of gated ones
+     - `BUFx2` to `BUFx12f`, `ICGx1` to `ICGx5`
+
+A tap's region is the part of the block nearer to that tap along the strip
+than to any other, and the macro row's edges divide the bands. The sinks of
+one driver (the clock pin or one clock gate) are cut into clusters of at
+most 20 sinks within 24 um (half perimeter), by bisection along the longer
+side, and each cluster gets its leaf driver at its mean position. A clock
+gate whose sinks fall into several clusters is copied, once for each
+further cluster. A copy shares the gate's enable net and takes `scan_en`
+from the nearest leaf of the scan-enable tree, since a copy far from its
+gate would load the gate's leaf with a long wire. Each copy gates the
+registers that the gate gated before, so the function does not change, and
+equivalence checking proves the gates as enables.
+
+The levels are sized in turn, leaves first, to a stage delay of 45 ps at
+the slow corner from a driver's input to its latest load, with a slew of at
+most 55 ps at a register clock pin and 70 ps at the inputs of the level
+below, on placement estimates with the clock wire values. A gate with few
+sinks is faster than a full cluster even at its smallest size (`ICGx1` with
+one sink takes about 25 ps at the slow corner), so the drivers of clusters
+of at most four sinks hang on branches of their own, and each branch is
+sized so that the branch and the mean of its leaf drivers take 90 ps.
+The taps are sized to the same stage delay, and their registers' mean
+arrivals are written to the stage log. A balance that gave early taps
+smaller buffers and delay buffers was tried in trial D1 and dropped. It
+moved the registers' mean arrival from about 245 ps to about 340 ps, while
+the spread of about 25 ps between the taps' means that it was to remove
+lies well inside the skew budget.
+
+The macro gates hang on a second root beside the register root, fed from
+the same pin, so that a macro clock passes two cells (the root and its gate)
+where a register clock passes five. The macro root's net runs the length of
+the row, though, and in trial D3 it read about 20 ps later on the far banks
+once extracted than on the placement estimate, which left the banks 61 to
+87 ps ahead of the register mean. Buffers between the pin and the register
+root therefore delay every register, and no macro, until the macros' mean
+lead on the estimate reaches 125 ps, and delay buffers at a gate's clock
+input trim a macro that then leads by more than 125 ps, as for the
+builder's tree. A lead made of cells and wires shrinks at the faster
+corners, where wire delay stays and cell delay falls, so the lead of
+110 +/- 30 ps is a figure of the slow corner. In D3 the banks' clocks came
+after the slices' write-queue registers at the fast corner, and five bank
+write-data inputs missed hold by up to 2.2 ps, which the register delay
+also mends. One scan input read +0.1 ps at the slow corner, so with the
+drawn tree the repair after global route works to a hold margin of 18 ps
+in place of 15 ps.
+
+`ctl_clk` enters on the east edge, and its registers lie at the east end.
+Its tree has the same levels with one trunk and one tap there, and it
+arrives about 50 ps ahead of `clk` at the slow corner before the delay
+buffers at its root bring its mean arrival within 12 ps of that of `clk`.
+
 Supply
 ------
 

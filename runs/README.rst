@@ -492,3 +492,53 @@ tree, where hold is not meaningful. Cell area leaves out the macros.
      - 73,952 cells, 10 macros
      - 11,791
      - `closure-r9.rst`
+   * - D1
+     - drawn tree with tap balance, on R9's placement (not committed)
+     - clock tree: taps' register means 303 to 390 ps after the balance,
+       dropped
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - not read
+     - `drawn-tree.rst`
+   * - D2
+     - drawn tree without balance, sizes on dropped estimates (not
+       committed)
+     - clock tree: taps `BUFx2` and `BUFx3`, 1,348 hold buffers
+     - +0.3 (placement)
+     - 0
+     - +5.0 (placement)
+     - not routed
+     - not routed
+     - not read
+     - not read
+     - `drawn-tree.rst`
+   * - D3
+     - 5b96872 with `FLOW_CLOCK_TREE=designed`, `make signoff` from the
+       tree stage on R9's placement, 8 threads
+     - GDS and sign-off: SIGNOFF FAIL (hold, slew, and `rebuilt` and
+       `record` as expected in a trial); own clock check failed on the
+       bank leads
+     - +11.9
+     - 0
+     - -2.2 (FF)
+     - 0
+     - 0 router faults, DRC passed
+     - 67,780 cells, 10 macros
+     - 10,767
+     - `drawn-tree.rst`
+   * - D4
+     - b24a4cb with `FLOW_CLOCK_TREE=designed` (scan enable of gate
+       copies, 22 ps hold margin)
+     - stopped in global route
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - not read
+     - `drawn-tree.rst`

@@ -1,0 +1,233 @@
+Drawn clock tree, trials D1 to D6
+=================================
+
+These trials replace the tree builder's tree of release 1.1 by the tree
+that `flow/clock_tree.tcl` draws (`FLOW_CLOCK_TREE=designed`), on run R9's
+placement. The placement does not change with the tree, and at a pinned
+8 threads the flow repeats exactly (R9 repeated R8 byte for byte), so each
+trial started from a copy of R9's build up to `3_place.odb` and ran the
+stages from the tree onward. The specification's section on the drawn tree
+describes the structure. The trials were judged at the tree stage and
+global route on the flow's estimates; D3 was confirmed after detailed
+routing and extraction with `make signoff`, and D6 with the sign-off's
+timing, electrical, clock and power checks.
+
+D1: tap balance
+---------------
+
+The first tree sized each level to a stage delay and then balanced the taps
+by smaller tap buffers and by delay buffers ahead of early taps. Before the
+balance the taps' register means spread from 234.5 to 252.3 ps at the slow
+corner on placement estimates; after three rounds of balance they lay
+between 303 and 390 ps. The balance was dropped, since the spread it was to
+remove lies well inside the skew budget.
+
+D2: estimates dropped by the swaps
+----------------------------------
+
+Without the balance, the taps still came out as `BUFx2` and `BUFx3`, with
+their registers at 326 to 364 ps. A printout of the sizing showed each
+candidate's delay 20 to 60 ps shorter than a fresh estimate of the same
+tree: a master swap drops the estimate of the net at the cell's input, so
+the branch nets had no wire when the taps were sized. The script now
+estimates the parasitics again after each level. D2's tree stage still
+gave a first reading of the tree's effect on hold: 1,348 hold buffers
+against R9's 3,940, at a setup slack of +0.3 ps and a hold slack of +5.0 ps
+on placement estimates.
+
+D3: the tree through sign-off
+-----------------------------
+
+D3 ran the tree of commit 5b96872 (before a few unused lines were taken
+out of the script, which changes no command) with `make signoff
+NUM_CORES=8 SIGNOFF_JOBS=14`, from the tree stage on, in a copy of R9's
+build. The tree stage took 12 minutes, global route 28 (R9: 49), detailed
+route 47 (R9: 85), the ECO stage 12 and the final stage 3.
+
+.. image:: d3-clock.png
+
+The picture shows the tree of D3's final database: the root and trunks
+along the macro row in yellow, the tap wires in orange, the branch wires in
+blue, leaf buffers in green and clock gates in magenta. The thin yellow
+wires from the spine to each macro are the macro root's net.
+
+::
+
+   SIGNOFF FAIL clat (not signed off): 26 passed; failed: slack, electrical, rebuilt, record
+   fail hold/func/FF: -0.002173 ns (at least 0), u_table.g_slice[0].u_slice.write_data_queue[0][23]$_DFFE_PP_/QN
+        to u_table.g_slice[0].u_slice.u_bank.u_ram/wd_in[23]; 5 of 30352 endpoints miss, by 0.004075 ns in all
+   fail slew/func/SS: 6 pins over; worst _099986_/SE 0.3309 ns (at most 0.32), _099987_/SE 0.3308 ns (at most 0.32)
+   fail views/clat_FF.lib: 1612 entries differ from build/handoff/clat_FF.lib
+   fail power_mw: 34.596, recorded as 46.34 (within 0.927)
+   FAIL  macro lead u_table.g_slice[0].u_slice.u_bank.u_ram: 209.5 ps, 61.3 ps ahead of the register mean of clk
+
+`rebuilt` and `record` fail by design in a trial, since the committed views
+and runs/signoff.csv are release 1.1's. The three real failures were these.
+
+- Hold at FF missed by up to 2.2 ps at five write-data inputs of banks 0
+  and 1. All 71 macro inputs under +5 ps are paths from the slices' write
+  queues, and the banks' clocks there arrive after the queue registers at
+  FF (146 ps against 118 to 132 ps). The macro root's net runs the length of
+  the row, and wire delay does not shrink at the fast corner as cell delay
+  does.
+- Six scan-enable pins of clock gates reached 331 ps of slew. A gate's
+  copies took the gate's own scan-enable net, and a gate with up to 35
+  copies across the block loaded its leaf of the scan-enable tree with long
+  wires.
+- The banks came 61 to 87 ps ahead of the register mean of `clk` at SS,
+  against the lead of 110 +/- 30 ps. On the tree stage's estimate they were
+  87 to 101 ps ahead; the macro root's net read 20 to 25 ps later on the far
+  banks once extracted (root output at 61.0 ps, bank 0's gate input at
+  131.3 ps, the `ICGx4` itself 70 to 75 ps).
+
+Every other check passed: setup +11.9 ps at SS, port skew of `clk` 29.8 ps
+at SS, 24.8 ps at TT and 24.2 ps at FF, clock-pin slew 38.7 ps at TT,
+equivalence with the copied gates, crossings, DRC, LVS, IR drop and the
+gate-level simulations.
+
+Correlation
+-----------
+
+The tree was sized and judged on placement estimates with the M5 and M6
+clock wire values, and repaired after global route on its estimates. For D3
+these compare with the extraction as follows (slow corner, with the
+constraints' derates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - extracted
+   * - register arrival of `clk`, mean (tree stage)
+     - 274.8 ps (median)
+     - 270.8 ps
+   * - latest register of `clk` (tree stage)
+     - 300.8 ps
+     - 311.0 ps
+   * - macro clock pins (tree stage)
+     - 162.0 to 187.0 ps
+     - 163.8 to 209.5 ps
+   * - worst setup slack (global route, after repair)
+     - +18.7 ps
+     - -4.1 ps before the ECO, +11.9 ps after it
+   * - worst hold slack at FF (global route, after repair)
+     - +14.9 ps
+     - -2.2 ps
+
+The registers' arrivals agree within a few picoseconds on the mean, and the
+latest register reads 10 ps later once extracted. The macro root's long net
+is the outlier: its far end reads 20 to 25 ps later than estimated. The
+setup and hold slacks fall by about 17 to 23 ps from global route to
+extraction, as in release 1.1's runs, which the margins of the repair after
+global route (30 ps setup, 15 ps hold in D3) are there to cover.
+
+D4 to D6: fixes
+---------------
+
+D4 (commit b24a4cb) took a copy's scan enable from the nearest leaf of the
+scan-enable tree and raised the hold margin of the repair after global
+route from 15 to 22 ps for the drawn tree. It was stopped during global
+route once D3's own clock check had shown the short bank leads.
+
+D5 (commits 411f476 and e02e1e7) adds buffers between the clock pin and the
+register root, which delay every register but no macro, until the macros'
+mean lead on the tree stage's estimate reaches 125 ps, so that the
+extracted leads land near 110 ps. Its tree stage placed two such buffers
+(mean lead 130.0 ps on the estimate), four delay buffers at the root of
+`ctl_clk` (4.7 ps behind `clk`), and one delay buffer at the gates of eight
+macros that then led by more than 125 ps; its repair added 1,643 hold
+buffers, at a setup slack of +0.02 ps and a hold slack of +5.0 ps. At the
+22 ps margin the repair after global route found 11,239 endpoints to mend,
+against 1,481 in D3 at 15 ps, and D5 was stopped in that repair, since at
+D3's rate it would have taken well over an hour.
+
+D6 (commit ac0b0fd) keeps D5's tree stage, which the hold margin does not
+touch, and runs global route with a margin of 18 ps, then the detailed
+route, the ECO and the final stage.
+
+Before and after
+----------------
+
+R9 is release 1.1 with the tree builder's SLVT tree. Figures of D3 are its
+`make signoff` on the final database; power is the sign-off's virus power
+at SS, by the sign-off's groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R9
+     - D3
+   * - virus power (mW, estimate)
+     - 46.34
+     - 34.60
+   * - clock network
+     - 16.79
+     - 5.03
+   * - registers
+     - 7.46
+     - 7.59
+   * - logic
+     - 6.10
+     - 5.96
+   * - macros
+     - 16.00
+     - 16.02
+   * - leakage, all groups
+     - 4.28
+     - 2.36
+   * - tree cells (LVT / SLVT)
+     - 3,744 (880 / 2,864)
+     - 1,658 (1,658 / 0)
+   * - clock gates (copies)
+     - 343
+     - 1,202 (863)
+   * - tree buffers, dummy loads and delay buffers
+     - 2,618 and 783 dummy loads
+     - 456
+   * - leaf nets of `clk`, registers each (mean / max)
+     - 1,719, 8.0 / 25
+     - 1,455, 9.5 / 20
+   * - hold buffers: tree stage, global route, total
+     - 3,940, 4,350, 8,290
+     - 1,558, 1,681, 3,239
+   * - cells placed
+     - 73,952
+     - 67,780
+   * - SLVT share
+     - 5.3%
+     - 1.4%
+   * - setup, SS
+     - +7.1 ps
+     - +11.9 ps
+   * - hold, FF / TT / SS
+     - +3.4 / +8.3 / +11.7 ps
+     - -2.2 / +2.1 / +0.1 ps
+   * - port skew of `clk`, FF / TT / SS
+     - 47.9 / 42.3 / 36.9 ps
+     - 24.2 / 24.8 / 29.8 ps
+   * - insertion and skew of `clk`, SS
+     - 395.8 ps, 76.8 ps
+     - 311.0 ps, 94.0 ps
+   * - insertion and skew of `ctl_clk`, SS
+     - 313.8 ps, 32.4 ps
+     - 291.3 ps, 91.5 ps
+   * - macro lead, SS
+     - 91.2 to 115.5 ps
+     - 61.3 to 107.0 ps
+   * - clock-pin slew, TT
+     - 42.7 ps
+     - 38.7 ps
+   * - IR drop, worst rail at the virus power
+     - 1.85%
+     - 1.65%
+
+The hold buffers of R9 fell mostly on scan inputs between leaves of the two
+trees (2,454), on paths inside `clk` (2,627), on the copies of the
+configuration from `ctl_clk` (1,893) and on inputs with zero minimum delay
+(1,116). In D3 the paths inside `clk` took 297 and the scan inputs 1,028,
+since neighbouring registers now share their tree down to the branch; the
+crossings from `ctl_clk` took 949 and the inputs 772, since their cause, the
+clocks' separate pins and the inputs' zero minimum delay, is unchanged; and
+132 went to bank inputs, which R9's later banks did not need.

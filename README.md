@@ -82,8 +82,9 @@ Open and thin: the port skew passes by 2.1 ps at FF and hold at FF by
 chip-level analysis may read hold inside the block a few picoseconds worse
 than the block alone. The SLVT tree costs about 6.6 mW at the virus
 (46.3 mW against run R5's 39.7 mW), most of it in the clock network. The
-plan's scripted trunk along the macro row is not built, and the instance
-count stands above the plan's estimate. Legal traffic of back-to-back
+plan's trunk along the macro row is drawn only by the tree of release 1.2,
+which is not yet the default (see below), and the instance count stands
+above the plan's estimate. Legal traffic of back-to-back
 2 KiB datagrams, or of more than four direct packets behind each
 reassembled datagram, holds `wan_in` below one beat per cycle (0.58 at
 worst), and the bench reports throughput as a figure only. The sign-off's
@@ -91,6 +92,38 @@ DRC reads a sample of the die's windows, its LVS traces metal only (the
 kit has no device deck), and its RTL comparison leaves 138 of 45,190
 compare points to random simulation. [The record of run R9](runs/closure-r9.rst)
 lists what it left out.
+
+## Release 1.2 in progress: the drawn clock tree
+
+Release 1.2 replaces the tree builder's clock tree by one drawn by script
+along the macro row (`flow/clock_tree.tcl`, the specification's section on
+the drawn tree): a root at the spine, trunks in the channels of slices 1 and
+6, a tap in every gap of the macro row, a branch for each band of a tap's
+region, and a leaf buffer or a copy of the clock gate for each cluster of
+at most 20 registers, all LVT. `make ... FLOW_CLOCK_TREE=designed` builds
+it; the default stays the tree builder's tree of release 1.1 until a clean
+`make signoff` with the drawn tree has passed. [Its trials](runs/drawn-tree.rst)
+ran on run R9's placement. Trial D3 went through the whole sign-off, with
+these results against release 1.1 (run R9):
+
+| figure | release 1.1 (R9) | drawn tree (D3) | release 1.2 target |
+|---|---|---|---|
+| virus power (estimate) | 46.34 mW | 34.60 mW | at most 41.7 mW |
+| clock network power | 16.79 mW | 5.03 mW | reported |
+| tree cells (SLVT) | 3,744 (2,864) | 1,658 (0) | LVT |
+| hold buffers | 8,290 | 3,239 | reported |
+| port skew of `clk`, worst corner | 47.9 ps (FF) | 29.8 ps (SS) | at most 45 ps |
+| hold, FF / TT / SS | +3.4 / +8.3 / +11.7 ps | -2.2 / +2.1 / +0.1 ps | at least +5 ps |
+| setup, SS | +7.1 ps | +11.9 ps | at least 0 ps |
+| `clk` insertion and skew, SS | 395.8 ps, 76.8 ps | 311.0 ps, 94.0 ps | 400 ps, 100 ps |
+| macro lead, SS | 91.2 to 115.5 ps | 61.3 to 107.0 ps | 110 +/- 30 ps |
+| scan-enable slew | within 320 ps | 331 ps at six gate pins | at most 320 ps |
+
+D3 missed hold at five bank inputs, the bank leads and the slew of six
+scan-enable pins. The fixes since then (a copy's scan enable from the
+nearest scan-enable leaf, buffers that delay the registers but not the
+macros, an 18 ps hold margin after global route) were run as trial D6,
+whose figures are in its record.
 
 ## Documents
 
