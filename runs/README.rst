@@ -542,3 +542,28 @@ tree, where hold is not meaningful. Cell area leaves out the macros.
      - not read
      - not read
      - `drawn-tree.rst`
+   * - D5
+     - 411f476 and e02e1e7 with `FLOW_CLOCK_TREE=designed` (register
+       delay), tree stage on R9's placement
+     - stopped in global route (11,239 hold endpoints at a 22 ps margin)
+     - +0.02 (placement)
+     - 0
+     - +5.0 (placement)
+     - not read
+     - not routed
+     - not read
+     - not read
+     - `drawn-tree.rst`
+   * - D6
+     - ac0b0fd with `FLOW_CLOCK_TREE=designed`, D5's tree stage, then global
+       route to the final stage, 8 threads
+     - GDS; sign-off checks slack, electrical, clocks, power and ir passed;
+       own clock check failed on four bank leads
+     - +16.2
+     - 0
+     - +0.4 (FF)
+     - 0
+     - 0 router faults, DRC not run
+     - 72,399 cells, 10 macros
+     - 11,095
+     - `drawn-tree.rst`

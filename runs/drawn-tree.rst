@@ -144,14 +144,55 @@ D3's rate it would have taken well over an hour.
 
 D6 (commit ac0b0fd) keeps D5's tree stage, which the hold margin does not
 touch, and runs global route with a margin of 18 ps, then the detailed
-route, the ECO and the final stage.
+route, the ECO and the final stage. The tree stage's cts digest was written
+again by hand after the margin left it, so that the stage was not rerun.
+Global route found 5,897 endpoints to mend at 18 ps and took about 55
+minutes;
+the detailed route ended with no violation. On D6's final database the
+sign-off ran its `slack`, `electrical`, `clocks`, `power` and `ir` checks
+(`signoff run --only`), and the own clock and cell checks ran; the other
+checks and the hand-off were not run.
+
+::
+
+   SIGNOFF PARTIAL clat (not signed off): 5 passed
+   PASS  power        4 of 4 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  skew clk: 79.9 ps from the earliest register (u_table.u_core.compare_set[0]$_DFF_P_) to the latest
+   FAIL  macro lead u_table.g_slice[2].u_slice.u_bank.u_ram: 236.4 ps, 67.5 ps ahead of the register mean of clk
+   FAIL  macro lead u_table.g_slice[7].u_slice.u_bank.u_ram: 237.3 ps, 66.7 ps ahead of the register mean of clk
+
+The scan-enable slew and the bank-input hold misses of D3 are gone, and so
+is the late latest register: the latest `clk` register reads 334.5 ps, the
+skew 79.9 ps, and the port registers lie within 21.0 ps of their mean at
+every corner. Two of the job's targets are still missed.
+
+- Hold at FF is +0.4 ps, against +5 ps, at the write-data inputs of banks 6
+  and 7 (TT +8.5 ps, SS +11.5 ps).
+- Banks 2, 5, 6 and 7 lead the registers by 66.7 to 73.3 ps at SS, below
+  the 80 ps of the lead's window; banks 0, 1, 3 and 4 and the beat buffers
+  lead by 84.2 to 106.2 ps. These are the banks whose gates took one delay
+  buffer in the tree stage, because on the estimate they led by more than
+  125 ps; extracted, their clocks come 20 to 40 ps later than estimated,
+  as in D3. The two banks with the least hold slack at FF are among them.
+
+The trim of the macro leads is therefore to be set against the extracted
+lead: a gate takes a delay buffer only if its estimated lead exceeds the
+target by the 20 to 40 ps that the macro root's net reads later once
+extracted. That is the next trial, before release 1.2's clean run.
 
 Before and after
 ----------------
 
 R9 is release 1.1 with the tree builder's SLVT tree. Figures of D3 are its
-`make signoff` on the final database; power is the sign-off's virus power
-at SS, by the sign-off's groups.
+`make signoff` on the final database, those of D6 its sign-off checks and
+own checks named above; power is the sign-off's virus power at SS, by the
+sign-off's groups. D6's tree differs from D3's by the register delay, the
+scan enables of the gate copies and the delay buffers at eight macro gates,
+and it was not counted again.
 
 .. list-table::
    :header-rows: 1
@@ -159,68 +200,90 @@ at SS, by the sign-off's groups.
    * - figure
      - R9
      - D3
+     - D6
    * - virus power (mW, estimate)
      - 46.34
      - 34.60
+     - 34.81
    * - clock network
      - 16.79
      - 5.03
+     - 5.05
    * - registers
      - 7.46
      - 7.59
+     - 7.58
    * - logic
      - 6.10
      - 5.96
+     - 6.17
    * - macros
      - 16.00
      - 16.02
+     - 16.00
    * - leakage, all groups
      - 4.28
      - 2.36
+     - 2.38
    * - tree cells (LVT / SLVT)
      - 3,744 (880 / 2,864)
      - 1,658 (1,658 / 0)
+     - not counted
    * - clock gates (copies)
      - 343
+     - 1,202 (863)
      - 1,202 (863)
    * - tree buffers, dummy loads and delay buffers
      - 2,618 and 783 dummy loads
      - 456
+     - not counted
    * - leaf nets of `clk`, registers each (mean / max)
      - 1,719, 8.0 / 25
+     - 1,455, 9.5 / 20
      - 1,455, 9.5 / 20
    * - hold buffers: tree stage, global route, total
      - 3,940, 4,350, 8,290
      - 1,558, 1,681, 3,239
+     - 1,643, 6,199, 7,842
    * - cells placed
      - 73,952
      - 67,780
+     - 72,399
    * - SLVT share
      - 5.3%
      - 1.4%
+     - 1.0%
    * - setup, SS
      - +7.1 ps
      - +11.9 ps
+     - +16.2 ps
    * - hold, FF / TT / SS
      - +3.4 / +8.3 / +11.7 ps
      - -2.2 / +2.1 / +0.1 ps
+     - +0.4 / +8.5 / +11.5 ps
    * - port skew of `clk`, FF / TT / SS
      - 47.9 / 42.3 / 36.9 ps
      - 24.2 / 24.8 / 29.8 ps
+     - 16.4 / 16.8 / 21.0 ps
    * - insertion and skew of `clk`, SS
      - 395.8 ps, 76.8 ps
      - 311.0 ps, 94.0 ps
+     - 334.5 ps, 79.9 ps
    * - insertion and skew of `ctl_clk`, SS
      - 313.8 ps, 32.4 ps
      - 291.3 ps, 91.5 ps
+     - 326.2 ps, 86.3 ps
    * - macro lead, SS
      - 91.2 to 115.5 ps
      - 61.3 to 107.0 ps
+     - 66.7 to 106.2 ps
    * - clock-pin slew, TT
      - 42.7 ps
      - 38.7 ps
+     - 38.9 ps
    * - IR drop, worst rail at the virus power
      - 1.85%
+     - 1.65%
      - 1.65%
 
 The hold buffers of R9 fell mostly on scan inputs between leaves of the two
