@@ -127,8 +127,16 @@ estimate_parasitics -placement
 # budget gives the one-cycle lookup, which the bank inputs can afford because
 # their request registers sit beside the banks. A macro that arrives earlier
 # than that gets delay buffers at its gate's clock input.
+# The drawn tree's estimate reads the macro clocks 20 to 40 ps earlier than
+# extraction does, since the macro root's net runs the length of the row
+# (trials D3 and D6): in D6 a delay buffer on eight macro gates, each added
+# on an estimated lead of 116 to 125 ps, left four banks 67 to 73 ps ahead
+# once extracted, under the 80 ps floor. With that tree a macro therefore
+# gets a delay buffer only where the estimate reads it more than 45 ps
+# early, which the register delay of the tree stage (a mean lead of 125 ps
+# on the estimate) leaves to an outlier.
 set macro_lead 110.0
-set macro_tolerance 15.0
+set macro_tolerance [expr {$::env(CLOCK_TREE) eq "designed" ? 45.0 : 15.0}]
 set flop_total 0.0
 set flop_count 0
 foreach pin [all_registers -clock clk -clock_pins] {
