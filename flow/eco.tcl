@@ -557,6 +557,83 @@ for {set round 0} {$round < $rounds} {incr round} {
 puts "eco: $launch_swaps tree buffers on launch sides back to LVT"
 step_done "launch swaps"
 
+# hold: capture side of the drawn tree to SLVT
+# The drawn tree is LVT throughout (clock_tree.tcl), so the step above finds
+# nothing to take back on it, and a hold miss on a path with no SLVT data
+# cell, such as a scan input from a port (trial D6: scan_in[1] to its first
+# register, +3.7 ps at FF against the +5 ps that the release holds), is met
+# by an earlier capture instead: the lowest LVT tree cell above the end
+# register that is not also above the start register, the leaf's gate or
+# buffer first, goes to its SLVT twin, which has the same outline and pins,
+# so no wire changes. Each swap is judged as the launch swaps are: it stays
+# only if the endpoint gains, no corner's worst hold slack drops below its
+# start or the margin, setup stays above its floor, the port registers stay
+# in their window and the latest register and the spread within the own
+# clock targets. At most two cells are tried above each endpoint.
+set capture_swaps 0
+if {$::env(CLOCK_TREE) eq "designed"} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set changed 0
+    set ends 0
+    foreach corner {fast typical slow} {
+      set misses {}
+      foreach end [sta::find_timing_paths -path_delay min -corner $corner -sort_by_slack \
+                     -group_path_count 100 -endpoint_path_count 1 -slack_max [expr {$hold_margin * 1.0}]] {
+        set end_pin [get_property $end endpoint]
+        set start_pin [get_property $end startpoint]
+        lappend misses [list [get_full_name $end_pin] [sta::sta_to_db_inst [$end_pin instance]] \
+                             [sta::sta_to_db_inst [$start_pin instance]]]
+      }
+      foreach miss $misses {
+        lassign $miss end_name end_inst start_inst
+        incr ends
+        if {$end_inst eq "NULL" || [[$end_inst getMaster] isBlock]} continue
+        set end_pin [sta::find_pin $end_name]
+        set shared {}
+        if {$start_inst ne "NULL"} {
+          foreach inst [clock_ancestors $start_inst] {
+            dict set shared [$inst getName] 1
+          }
+        }
+        set tried 0
+        foreach inst [clock_ancestors $end_inst] {
+          if {[dict exists $shared [$inst getName]] || $tried >= 2} break
+          if {![regexp {^(BUF|INV|ICG).*_L$} [[$inst getMaster] getName]]} continue
+          set faster [twin [$inst getMaster] L SL]
+          if {$faster eq "NULL"} continue
+          incr tried
+          set before_hold [worst_hold]
+          set before_end [get_property [lindex [find_timing_paths -path_delay min -corner $corner -to $end_pin] 0] slack]
+          set before [$inst getMaster]
+          $inst swapMaster $faster
+          set after_end [get_property [lindex [find_timing_paths -path_delay min -corner $corner -to $end_pin] 0] slack]
+          set keep [expr {$after_end > $before_end && [worst_hold] >= min($before_hold, $hold_margin)
+                          && [sta::worst_slack -max -corner slow] >= $setup_floor}]
+          if {$keep} {
+            lassign [port_window [clock_means $clock_pins] $port_pins] new_late new_early
+            set keep [expr {$new_late <= max($late, $port_limit) && $new_early <= max($early, $port_limit)
+                            && [clock_targets_kept $clock_pins $latest_start $skew_start]}]
+          }
+          if {!$keep} {
+            $inst swapMaster $before
+            continue
+          }
+          dict set swapped [$inst getName] [$before getName]
+          puts "eco hold capture: [$inst getName] to SLVT, $end_name [format %.1f $before_end] to [format %.1f $after_end] ps at $corner"
+          incr changed
+          incr capture_swaps
+          break
+        }
+      }
+    }
+    if {$ends == 0 || $changed == 0} {
+      break
+    }
+  }
+}
+puts "eco: $capture_swaps tree cells on capture sides to SLVT"
+step_done "capture swaps"
+
 set to_slvt 0
 set to_lvt 0
 dict for {name original} $swapped {

@@ -21,12 +21,19 @@ ifeq ($(FLOW_CLOCK_TREE),designed)
 FLOW_TREE_SETTINGS = HOLD_SLACK_MARGIN=18
 endif
 
+# With the drawn tree, the ECO stage works to a hold margin of 6 ps in place
+# of 2 ps: its timing equals sign-off's (trial D6: +0.4, +8.5 and +11.4 ps at
+# FF, TT and SS in both), and the release holds +5 ps at every corner.
+ifeq ($(FLOW_CLOCK_TREE),designed)
+FLOW_ECO_SETTINGS = ECO_HOLD_MARGIN_PS=6
+endif
+
 # ORFS runs its own steps in order, one OpenROAD at a time.
 FLOW_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-  CLOCK_TREE=$(FLOW_CLOCK_TREE) $(FLOW_TREE_SETTINGS)
+  CLOCK_TREE=$(FLOW_CLOCK_TREE) $(FLOW_TREE_SETTINGS) $(FLOW_ECO_SETTINGS)
 
 FLOW_SYNTH_INPUTS = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)) \
   $(FLOW_ROOT)/constraints/clat.sdc \
@@ -145,7 +152,7 @@ $(FLOW_STAMPS)/route: $(FLOW_STAMPS)/route.sha
 # stage's copy of it, which is what the final stage reads. A new route always
 # repeats the ECO. FLOW_ECO=0 leaves it out.
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/route flow_always
-	$(call flow_digest,$(FLOW_ECO_INPUTS))
+	$(call flow_digest,$(FLOW_ECO_INPUTS),$(FLOW_ECO_SETTINGS))
 
 $(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/route
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
