@@ -650,9 +650,12 @@ the row, though, and in trial D3 it read about 20 ps later on the far banks
 once extracted than on the placement estimate, which left the banks 61 to
 87 ps ahead of the register mean. Buffers between the pin and the register
 root therefore delay every register, and no macro, until the macros' mean
-lead on the estimate reaches 125 ps, and delay buffers at a gate's clock
-input trim a macro that then leads by more than 125 ps, as for the
-builder's tree. A lead made of cells and wires shrinks at the faster
+lead on the estimate reaches 125 ps. Delay buffers at a gate's clock
+input trim a macro only where the estimate reads it more than 45 ps ahead
+of its 110 ps lead (15 ps for the builder's tree): in trial D6, which
+trimmed at 15 ps like the builder's tree, eight gates took a delay buffer on
+estimated leads of 116 to 125 ps, and four banks then led by only 67 to
+73 ps once extracted. A lead made of cells and wires shrinks at the faster
 corners, where wire delay stays and cell delay falls, so the lead of
 110 +/- 30 ps is a figure of the slow corner. In D3 the banks' clocks came
 after the slices' write-queue registers at the fast corner, and five bank
@@ -660,6 +663,19 @@ write-data inputs missed hold by up to 2.2 ps, which the register delay
 also mends. One scan input read +0.1 ps at the slow corner, so with the
 drawn tree the repair after global route works to a hold margin of 18 ps
 in place of 15 ps.
+
+The ECO stage's timing equals sign-off's (D6: +0.4, +8.5 and +11.4 ps of
+hold at FF, TT and SS in both), so with the drawn tree it works to a hold
+margin of 6 ps in place of 2 ps, for the +5 ps that the release holds at
+every corner. The drawn tree is LVT, so the stage's launch step above finds
+nothing on it. A hold miss on a path with no SLVT data cell, such as the
+scan input to chain 1 from its port in D6, is met by an earlier capture
+instead: the lowest LVT tree cell above the end register that is not also
+above the start register, the leaf's gate or buffer first and at most two
+levels up, goes to its SLVT twin, under the conditions of the launch step.
+On D6's routed database two such swaps took that scan input from +4.4 to
++7.2 ps at FF and the worst hold at TT and SS from +8.5 and +11.4 ps to
++13.2 and +19.5 ps. Bank inputs are left to the lead above.
 
 `ctl_clk` enters on the east edge, and its registers lie at the east end.
 Its tree has the same levels with one trunk and one tap there, and it
