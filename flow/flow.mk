@@ -54,6 +54,7 @@ FLOW_PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb \
   $(FLOW_ROOT)/flow/picture.py
 
 FLOW_CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb \
+  $(FLOW_RESULTS)/scan_chains_placed.tsv \
   $(FLOW_ROOT)/constraints/clat.sdc \
   $(FLOW_ROOT)/flow/config.mk \
   $(FLOW_ROOT)/flow/set_rc.tcl \

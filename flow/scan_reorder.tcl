@@ -3,11 +3,17 @@
 # little of it, so the clock derates leave their SI paths short of hold.
 # Each chain keeps its flops, which are regrouped by their clock net in the
 # order the placement gave.
+# The stage reads the chain list that placement wrote and writes its own,
+# so that a stage run again from the same placement reads the same list:
+# trial D7 began from a copy of a build whose tree stage had already
+# rewritten a single list in place, reordered its chains from that, and
+# came out different from run R10, a clean run from the same placement.
 set block [ord::get_db_block]
+set placed_file [file join $::env(RESULTS_DIR) scan_chains_placed.tsv]
 set list_file [file join $::env(RESULTS_DIR) scan_chains.tsv]
 
 set chains [dict create]
-set input [open $list_file r]
+set input [open $placed_file r]
 gets $input
 while {[gets $input line] >= 0} {
   lassign [split $line \t] chain position clock name

@@ -226,4 +226,6 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   }
 }
 close $out
+# the tree stage reorders the chains from this copy and rewrites the list
+file copy -force $list_file [file join $::env(RESULTS_DIR) scan_chains_placed.tsv]
 puts "scan stitch: chains of [join [lmap chain $chains {llength $chain}] {, }] flops, listed in $list_file"
