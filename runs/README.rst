@@ -567,3 +567,17 @@ tree, where hold is not meaningful. Cell area leaves out the macros.
      - 72,399 cells, 10 macros
      - 11,095
      - `drawn-tree.rst`
+   * - D7
+     - bcbf02a with `FLOW_CLOCK_TREE=designed` (macro trim at 45 ps) to
+       detailed route, b8b2e45 for the ECO and final stages, on R9's
+       placement, 8 threads
+     - GDS and hand-off; sign-off checks slack, electrical, clocks, power
+       and ir passed; own clock and cell checks passed
+     - +7.1
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 router faults, DRC not run
+     - 71,993 cells, 10 macros
+     - 11,064
+     - `drawn-tree.rst`

@@ -1,4 +1,4 @@
-Drawn clock tree, trials D1 to D6
+Drawn clock tree, trials D1 to D7
 =================================
 
 These trials replace the tree builder's tree of release 1.1 by the tree
@@ -9,8 +9,8 @@ trial started from a copy of R9's build up to `3_place.odb` and ran the
 stages from the tree onward. The specification's section on the drawn tree
 describes the structure. The trials were judged at the tree stage and
 global route on the flow's estimates; D3 was confirmed after detailed
-routing and extraction with `make signoff`, and D6 with the sign-off's
-timing, electrical, clock and power checks.
+routing and extraction with `make signoff`, and D6 and D7 with the
+sign-off's timing, electrical, clock, power and drop checks.
 
 D1: tap balance
 ---------------
@@ -184,6 +184,71 @@ lead: a gate takes a delay buffer only if its estimated lead exceeds the
 target by the 20 to 40 ps that the macro root's net reads later once
 extracted. That is the next trial, before release 1.2's clean run.
 
+D7: the trim against the extracted lead
+---------------------------------------
+
+D7 ran commit bcbf02a from the tree stage to detailed route and commit
+b8b2e45 for the ECO and final stages, with the drawn tree, in a copy of
+R9's build up to `3_place.odb`, at 8 threads; the two commits differ from
+each other only in the ECO stage and the specification. With the trim's
+tolerance at 45 ps for the drawn tree, no macro gate took a delay buffer:
+on the tree stage's estimate the banks arrived at 173.6 to 187.2 ps and
+the beat buffers at 162.2 to 163.5 ps, against a target of 195.6 ps. The
+tree stage took 10 minutes, global route 50, detailed route about 50 with
+no violation left, and the ECO and final stages 6. The repair after global
+route reports 3,323 and 27 inserted hold buffers in its two rounds, while
+the database holds 5,806 more cells named `hold*` after global route than
+after the tree stage; the difference between the two counts was not
+traced, and the table below gives the database's. The ECO stage found every endpoint above its
+margins (setup +7.1 ps, hold +6.1 ps at FF) and swapped nothing. On the
+final database the sign-off ran its `slack`, `electrical`, `clocks`, `power`
+and `ir` checks (`signoff run --only`), the own clock and cell checks ran,
+and the hand-off was built; the other checks were not run on D7.
+
+.. image:: d7-clock.png
+
+The picture shows D7's tree, drawn from its final database in the colours
+of D3's picture above.
+
+.. image:: d7-final.png
+
+::
+
+   SIGNOFF PARTIAL clat (not signed off): 5 passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       24 of 24 items passed
+   figures: power_mw=34.873 period_ns=1 setup_slack_ns=0.007134 hold_slack_ns=0.005905
+   PASS  macro lead u_table.g_slice[4].u_slice.u_bank.u_ram: 179.5 ps, 116.5 ps ahead of the register mean of clk
+   PASS  macro lead u_upstream.u_beat_buffer.u_regfile: 164.1 ps, 131.9 ps ahead of the register mean of clk
+   CLOCK CHECK PASSED
+   PASS  slvt: 638 of 71993 cells are SLVT (0.9%), at most 25%
+   CELL CHECK PASSED
+
+Every target of the job that these checks read is met:
+
+- Hold is +5.9, +9.8 and +12.5 ps at FF, TT and SS in every mode, each
+  time on the scan input to chain 1 (`scan_in[1]` to
+  `u_downstream.u_reasm.context_top_word[0][4]`), whose input delay counts
+  from a port register on another branch.
+- The port registers of `clk` lie within 19.0, 16.9 and 17.3 ps of their
+  mean at SS, TT and FF in `func` and `bist`.
+- Setup is +7.1 ps at SS, from `u_downstream.u_parser.u_descriptors.read_pointer[0]`
+  to `u_downstream.u_rebuild.prepared_transport_sum[14]`.
+- The virus power is 34.87 mW, with 5.05 mW in the clock network; the drop
+  is 1.66% on the worst rail, and the clock-pin slew 38.6 ps at TT.
+- `clk` reaches its latest register at 325.3 ps with a skew of 76.2 ps,
+  `ctl_clk` at 324.3 ps with 84.3 ps. The banks lead the register mean by
+  94.4 to 116.5 ps and the beat buffers by 131.3 and 131.9 ps, inside
+  110 +/- 30 ps. The beat buffers lie near the spine, where the macro
+  root's net is short, so their estimate is closer to the extraction than
+  that of the far banks.
+
+D7's hand-off timing views are those of the release 1.2 candidate, whose
+clean run repeats D7 from synthesis on.
+
 Before and after
 ----------------
 
@@ -192,7 +257,10 @@ R9 is release 1.1 with the tree builder's SLVT tree. Figures of D3 are its
 own checks named above; power is the sign-off's virus power at SS, by the
 sign-off's groups. D6's tree differs from D3's by the register delay, the
 scan enables of the gate copies and the delay buffers at eight macro gates,
-and it was not counted again.
+and it was not counted again. D7's figures are those of its checks named
+above; its tree cells and hold buffers were counted on its databases after
+the tree stage, after global route and at the end (cells whose output
+drives a clock net, and cells named `hold*`).
 
 .. list-table::
    :header-rows: 1
@@ -201,90 +269,112 @@ and it was not counted again.
      - R9
      - D3
      - D6
+     - D7
    * - virus power (mW, estimate)
      - 46.34
      - 34.60
      - 34.81
+     - 34.87
    * - clock network
      - 16.79
      - 5.03
+     - 5.05
      - 5.05
    * - registers
      - 7.46
      - 7.59
      - 7.58
+     - 7.58
    * - logic
      - 6.10
      - 5.96
      - 6.17
+     - 6.22
    * - macros
      - 16.00
      - 16.02
      - 16.00
+     - 16.02
    * - leakage, all groups
      - 4.28
      - 2.36
      - 2.38
+     - 2.37
    * - tree cells (LVT / SLVT)
      - 3,744 (880 / 2,864)
      - 1,658 (1,658 / 0)
      - not counted
+     - 1,662 (1,662 / 0)
    * - clock gates (copies)
      - 343
+     - 1,202 (863)
      - 1,202 (863)
      - 1,202 (863)
    * - tree buffers, dummy loads and delay buffers
      - 2,618 and 783 dummy loads
      - 456
      - not counted
+     - 460
    * - leaf nets of `clk`, registers each (mean / max)
      - 1,719, 8.0 / 25
+     - 1,455, 9.5 / 20
      - 1,455, 9.5 / 20
      - 1,455, 9.5 / 20
    * - hold buffers: tree stage, global route, total
      - 3,940, 4,350, 8,290
      - 1,558, 1,681, 3,239
      - 1,643, 6,199, 7,842
+     - 1,645, 5,806, 7,451
    * - cells placed
      - 73,952
      - 67,780
      - 72,399
+     - 71,993
    * - SLVT share
      - 5.3%
      - 1.4%
      - 1.0%
+     - 0.9%
    * - setup, SS
      - +7.1 ps
      - +11.9 ps
      - +16.2 ps
+     - +7.1 ps
    * - hold, FF / TT / SS
      - +3.4 / +8.3 / +11.7 ps
      - -2.2 / +2.1 / +0.1 ps
      - +0.4 / +8.5 / +11.5 ps
+     - +5.9 / +9.8 / +12.5 ps
    * - port skew of `clk`, FF / TT / SS
      - 47.9 / 42.3 / 36.9 ps
      - 24.2 / 24.8 / 29.8 ps
      - 16.4 / 16.8 / 21.0 ps
+     - 17.3 / 16.9 / 19.0 ps
    * - insertion and skew of `clk`, SS
      - 395.8 ps, 76.8 ps
      - 311.0 ps, 94.0 ps
      - 334.5 ps, 79.9 ps
+     - 325.3 ps, 76.2 ps
    * - insertion and skew of `ctl_clk`, SS
      - 313.8 ps, 32.4 ps
      - 291.3 ps, 91.5 ps
      - 326.2 ps, 86.3 ps
+     - 324.3 ps, 84.3 ps
    * - macro lead, SS
      - 91.2 to 115.5 ps
      - 61.3 to 107.0 ps
      - 66.7 to 106.2 ps
+     - 94.4 to 131.9 ps
    * - clock-pin slew, TT
      - 42.7 ps
      - 38.7 ps
      - 38.9 ps
+     - 38.6 ps
    * - IR drop, worst rail at the virus power
      - 1.85%
      - 1.65%
      - 1.65%
+     - 1.66%
 
 The hold buffers of R9 fell mostly on scan inputs between leaves of the two
 trees (2,454), on paths inside `clk` (2,627), on the copies of the
