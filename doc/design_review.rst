@@ -10,7 +10,8 @@ whose sign-off and reports are the failing cases, cases 26 to 30 from
 the sign-off of later runs, cases 31 to 35 from the review of the clock
 tree plan that replaces the tree builder's tree, which the reviewer worked
 through on a model of the planned tree timed with the kit's Liberty, and
-cases 36 to 38 from the sign-off of that tree's trial D3.
+cases 36 to 38 from the sign-off of that tree's trial D3, and case 39
+from its trial D6.
 
 Test names refer to runs of the top-level testbench (`+test=NAME`) and to the
 named cases printed inside them (`case NAME`).
@@ -365,3 +366,18 @@ named cases printed inside them (`case NAME`).
      - The tree script estimates the parasitics again after sizing each
        level.
      - runs/drawn-tree.rst (D2, D3); tree stage log (tap means)
+   * - 39
+     - In trial D6 the macro trim after the tree, set as for the builder's
+       tree at 15 ps, gave eight macro gates a delay buffer on estimated
+       leads of 116 to 125 ps, and four banks then led by 66.7 to 73.3 ps
+       once extracted (floor 80 ps), with hold at FF +0.4 ps at two of
+       their write-data inputs.
+     - high
+     - With the drawn tree a macro is trimmed only where the estimate reads
+       it more than 45 ps early; the ECO stage works to a hold margin of
+       6 ps and meets a hold miss with no SLVT data cell by an earlier
+       capture. In trial D7 and run R10 no gate was trimmed; the banks led
+       by 94.4 to 116.5 ps and 89.8 to 119.8 ps, and hold at FF read +5.9
+       and +8.5 ps.
+     - runs/drawn-tree.rst (D6, D7, R10); own clock check; hold in the
+       timing sign-off

@@ -581,3 +581,18 @@ tree, where hold is not meaningful. Cell area leaves out the macros.
      - 71,993 cells, 10 macros
      - 11,064
      - `drawn-tree.rst`
+   * - R10
+     - `make signoff SIGNOFF_ARGS=--record` on a clean clone of a5a3559
+       (candidate: drawn tree as default, D7's views; not landed), 8
+       threads, one invocation
+     - GDS and sign-off: SIGNOFF FAIL on `rebuilt` only (D7's views, whose
+       chain order differs), 28 checks passed; own clock and cell checks
+       passed
+     - +12.8
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0 router faults, DRC passed
+     - 71,852 cells, 10 macros
+     - 11,007
+     - `drawn-tree.rst`

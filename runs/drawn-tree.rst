@@ -1,5 +1,5 @@
-Drawn clock tree, trials D1 to D7
-=================================
+Drawn clock tree, trials D1 to D7 and run R10
+=============================================
 
 These trials replace the tree builder's tree of release 1.1 by the tree
 that `flow/clock_tree.tcl` draws (`FLOW_CLOCK_TREE=designed`), on run R9's
@@ -246,8 +246,57 @@ Every target of the job that these checks read is met:
   root's net is short, so their estimate is closer to the extraction than
   that of the far banks.
 
-D7's hand-off timing views are those of the release 1.2 candidate, whose
-clean run repeats D7 from synthesis on.
+R10: the candidate's clean run
+------------------------------
+
+Commit a5a3559 (on a branch, not landed) made the drawn tree the default,
+added the power goal of at most 41.7 mW to signoff/clat.toml and took D7's
+timing views. R10 is one `make signoff NUM_CORES=8 SIGNOFF_JOBS=14
+SIGNOFF_ARGS=--record` on a clean clone of it, from 15:47 to about 19:00
+(synthesis to the end of placement 22 minutes, tree stage 11, global route
+64, detailed route 47, ECO and final 10, the sign-off 30). Its placement is
+byte for byte R9's, but it did not repeat D7: the tree stage reorders the
+scan chains from `scan_chains.tsv` and wrote the reordered list over that
+same file, and D7 had begun from a copy of D6's build, whose list the tree
+stage of D6 had already reordered. R10 reordered from the placement's list,
+so its chains, netlist and layout differ from D7's, and so do its timing
+views (about 1,400 entries of each Liberty view beyond the 1% or 0.5 ps
+that `rebuilt` allows, among them the scan and BIST pins' constraints).
+
+::
+
+   SIGNOFF FAIL clat (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+   PASS  goals        7 of 7 items passed
+   figures: ... power_mw=34.576 period_ns=1 setup_slack_ns=0.01281 hold_slack_ns=0.008531 ...
+   CLOCK CHECK PASSED
+   CELL CHECK PASSED
+
+Every other check passed, and so did the own clock and cell checks (run on
+R10's final database beside its own checks, which were still running when
+this record was written):
+
+- Setup +12.8 ps at SS; hold +8.5, +10.3 and +12.3 ps at FF, TT and SS in
+  every mode, the worst at FF again on the scan input to chain 1, which the
+  ECO stage's capture-side step took from +5.7 to +8.5 ps by one clock gate
+  swapped to SLVT, the only swap of the stage.
+- Port skew of `clk` 21.1, 16.9 and 17.2 ps at SS, TT and FF; clock-pin
+  slew 39.1 ps at TT.
+- Virus power 34.58 mW (clock network 5.02, registers 7.54, logic 6.01,
+  macros 16.00; leakage 2.37), drop 1.65% on the worst rail.
+- `clk` insertion 321.4 ps and skew 80.6 ps, `ctl_clk` 311.5 ps and
+  70.2 ps; banks 89.8 to 119.8 ps and beat buffers 129.2 and 130.4 ps
+  ahead of the register mean.
+- 71,852 cells, 730 SLVT (1.0%), utilization 46.9%; tree cells 1,662
+  (1,201 LVT gates, one SLVT gate, 460 LVT buffers); hold buffers (cells
+  named `hold*`) 1,660 after the tree stage and 8,398 in all, against
+  R9's 8,290.
+
+The tree stage now reads the list that the placement wrote
+(`scan_chains_placed.tsv`) and writes its own, so that a stage run again
+from the same placement reads the same list. A tree stage of that flow on
+a clean placement (the CI dry run's, byte for byte R9's) wrote a chain list
+equal to R10's. The next candidate takes R10's views, and its clean run is
+to repeat R10.
 
 Before and after
 ----------------
@@ -257,7 +306,7 @@ R9 is release 1.1 with the tree builder's SLVT tree. Figures of D3 are its
 own checks named above; power is the sign-off's virus power at SS, by the
 sign-off's groups. D6's tree differs from D3's by the register delay, the
 scan enables of the gate copies and the delay buffers at eight macro gates,
-and it was not counted again. D7's figures are those of its checks named
+and it was not counted again. D7's and R10's figures are those of their checks named
 above; its tree cells and hold buffers were counted on its databases after
 the tree stage, after global route and at the end (cells whose output
 drives a clock net, and cells named `hold*`).
@@ -270,43 +319,52 @@ drives a clock net, and cells named `hold*`).
      - D3
      - D6
      - D7
+     - R10
    * - virus power (mW, estimate)
      - 46.34
      - 34.60
      - 34.81
      - 34.87
+     - 34.58
    * - clock network
      - 16.79
      - 5.03
      - 5.05
      - 5.05
+     - 5.02
    * - registers
      - 7.46
      - 7.59
      - 7.58
      - 7.58
+     - 7.54
    * - logic
      - 6.10
      - 5.96
      - 6.17
      - 6.22
+     - 6.01
    * - macros
      - 16.00
      - 16.02
      - 16.00
      - 16.02
+     - 16.00
    * - leakage, all groups
      - 4.28
      - 2.36
      - 2.38
+     - 2.37
      - 2.37
    * - tree cells (LVT / SLVT)
      - 3,744 (880 / 2,864)
      - 1,658 (1,658 / 0)
      - not counted
      - 1,662 (1,662 / 0)
+     - 1,662 (1,661 / 1)
    * - clock gates (copies)
      - 343
+     - 1,202 (863)
      - 1,202 (863)
      - 1,202 (863)
      - 1,202 (863)
@@ -315,66 +373,79 @@ drives a clock net, and cells named `hold*`).
      - 456
      - not counted
      - 460
+     - 460
    * - leaf nets of `clk`, registers each (mean / max)
      - 1,719, 8.0 / 25
      - 1,455, 9.5 / 20
      - 1,455, 9.5 / 20
      - 1,455, 9.5 / 20
+     - not counted
    * - hold buffers: tree stage, global route, total
      - 3,940, 4,350, 8,290
      - 1,558, 1,681, 3,239
      - 1,643, 6,199, 7,842
      - 1,645, 5,806, 7,451
+     - 1,660, 6,738, 8,398
    * - cells placed
      - 73,952
      - 67,780
      - 72,399
      - 71,993
+     - 71,852
    * - SLVT share
      - 5.3%
      - 1.4%
      - 1.0%
      - 0.9%
+     - 1.0%
    * - setup, SS
      - +7.1 ps
      - +11.9 ps
      - +16.2 ps
      - +7.1 ps
+     - +12.8 ps
    * - hold, FF / TT / SS
      - +3.4 / +8.3 / +11.7 ps
      - -2.2 / +2.1 / +0.1 ps
      - +0.4 / +8.5 / +11.5 ps
      - +5.9 / +9.8 / +12.5 ps
+     - +8.5 / +10.3 / +12.3 ps
    * - port skew of `clk`, FF / TT / SS
      - 47.9 / 42.3 / 36.9 ps
      - 24.2 / 24.8 / 29.8 ps
      - 16.4 / 16.8 / 21.0 ps
      - 17.3 / 16.9 / 19.0 ps
+     - 17.2 / 16.9 / 21.1 ps
    * - insertion and skew of `clk`, SS
      - 395.8 ps, 76.8 ps
      - 311.0 ps, 94.0 ps
      - 334.5 ps, 79.9 ps
      - 325.3 ps, 76.2 ps
+     - 321.4 ps, 80.6 ps
    * - insertion and skew of `ctl_clk`, SS
      - 313.8 ps, 32.4 ps
      - 291.3 ps, 91.5 ps
      - 326.2 ps, 86.3 ps
      - 324.3 ps, 84.3 ps
+     - 311.5 ps, 70.2 ps
    * - macro lead, SS
      - 91.2 to 115.5 ps
      - 61.3 to 107.0 ps
      - 66.7 to 106.2 ps
      - 94.4 to 131.9 ps
+     - 89.8 to 130.4 ps
    * - clock-pin slew, TT
      - 42.7 ps
      - 38.7 ps
      - 38.9 ps
      - 38.6 ps
+     - 39.1 ps
    * - IR drop, worst rail at the virus power
      - 1.85%
      - 1.65%
      - 1.65%
      - 1.66%
+     - 1.65%
 
 The hold buffers of R9 fell mostly on scan inputs between leaves of the two
 trees (2,454), on paths inside `clk` (2,627), on the copies of the

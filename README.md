@@ -100,26 +100,26 @@ along the macro row (`flow/clock_tree.tcl`, the specification's section on
 the drawn tree): a root at the spine, trunks in the channels of slices 1 and
 6, a tap in every gap of the macro row, a branch for each band of a tap's
 region, and a leaf buffer or a copy of the clock gate for each cluster of
-at most 20 registers, all LVT. From commit a5a3559 on it is the flow's
-default (`FLOW_CLOCK_TREE=designed`; `FLOW_CLOCK_TREE=builder` builds
-release 1.1's tree). [Its trials](runs/drawn-tree.rst) ran on run R9's
+at most 20 registers, all LVT. `make ... FLOW_CLOCK_TREE=designed` builds
+it; the default stays the tree builder's tree of release 1.1 until a clean
+`make signoff` with the drawn tree has passed. [Its trials](runs/drawn-tree.rst) ran on run R9's
 placement. Trial D3 (commit 5b96872) went through the whole sign-off, and
 trials D6 (commit ac0b0fd) and D7 (commits bcbf02a and b8b2e45) through the
 sign-off's timing, electrical, clock, power and drop checks and the own
 clock and cell checks, with these results against release 1.1 (run R9):
 
-| figure | release 1.1 (R9) | drawn tree (D3) | drawn tree (D6) | drawn tree (D7) | release 1.2 target |
-|---|---|---|---|---|---|
-| virus power (estimate) | 46.34 mW | 34.60 mW | 34.81 mW | 34.87 mW | at most 41.7 mW |
-| clock network power | 16.79 mW | 5.03 mW | 5.05 mW | 5.05 mW | reported |
-| tree cells (SLVT) | 3,744 (2,864) | 1,658 (0) | not counted (0 SLVT) | 1,662 (0) | LVT |
-| hold buffers (cells named `hold*`) | 8,290 | 3,239 | 7,842 | 7,451 | reported |
-| port skew of `clk`, worst corner | 47.9 ps (FF) | 29.8 ps (SS) | 21.0 ps (SS) | 19.0 ps (SS) | at most 45 ps |
-| hold, FF / TT / SS | +3.4 / +8.3 / +11.7 ps | -2.2 / +2.1 / +0.1 ps | +0.4 / +8.5 / +11.5 ps | +5.9 / +9.8 / +12.5 ps | at least +5 ps |
-| setup, SS | +7.1 ps | +11.9 ps | +16.2 ps | +7.1 ps | at least 0 ps |
-| `clk` insertion and skew, SS | 395.8 ps, 76.8 ps | 311.0 ps, 94.0 ps | 334.5 ps, 79.9 ps | 325.3 ps, 76.2 ps | 400 ps, 100 ps |
-| macro lead, SS | 91.2 to 115.5 ps | 61.3 to 107.0 ps | 66.7 to 106.2 ps | 94.4 to 131.9 ps | 110 +/- 30 ps |
-| scan-enable slew | within 320 ps | 331 ps at six gate pins | within 320 ps | within 320 ps | at most 320 ps |
+| figure | release 1.1 (R9) | drawn tree (D3) | drawn tree (D6) | drawn tree (D7) | candidate run (R10) | release 1.2 target |
+|---|---|---|---|---|---|---|
+| virus power (estimate) | 46.34 mW | 34.60 mW | 34.81 mW | 34.87 mW | 34.58 mW | at most 41.7 mW |
+| clock network power | 16.79 mW | 5.03 mW | 5.05 mW | 5.05 mW | 5.02 mW | reported |
+| tree cells (SLVT) | 3,744 (2,864) | 1,658 (0) | not counted (0 SLVT) | 1,662 (0) | 1,662 (1) | LVT |
+| hold buffers (cells named `hold*`) | 8,290 | 3,239 | 7,842 | 7,451 | 8,398 | reported |
+| port skew of `clk`, worst corner | 47.9 ps (FF) | 29.8 ps (SS) | 21.0 ps (SS) | 19.0 ps (SS) | 21.1 ps (SS) | at most 45 ps |
+| hold, FF / TT / SS | +3.4 / +8.3 / +11.7 ps | -2.2 / +2.1 / +0.1 ps | +0.4 / +8.5 / +11.5 ps | +5.9 / +9.8 / +12.5 ps | +8.5 / +10.3 / +12.3 ps | at least +5 ps |
+| setup, SS | +7.1 ps | +11.9 ps | +16.2 ps | +7.1 ps | +12.8 ps | at least 0 ps |
+| `clk` insertion and skew, SS | 395.8 ps, 76.8 ps | 311.0 ps, 94.0 ps | 334.5 ps, 79.9 ps | 325.3 ps, 76.2 ps | 321.4 ps, 80.6 ps | 400 ps, 100 ps |
+| macro lead, SS | 91.2 to 115.5 ps | 61.3 to 107.0 ps | 66.7 to 106.2 ps | 94.4 to 131.9 ps | 89.8 to 130.4 ps | 110 +/- 30 ps |
+| scan-enable slew | within 320 ps | 331 ps at six gate pins | within 320 ps | within 320 ps | within 320 ps | at most 320 ps |
 
 D3 missed hold at five bank inputs, the bank leads and the slew of six
 scan-enable pins. Trial D6 added a copy's scan enable from the nearest
@@ -131,9 +131,16 @@ early. D7 trims a macro only where the estimate reads it more than 45 ps
 early, which left every gate undelayed, and its ECO stage works to a hold
 margin of 6 ps with swaps of capture-side tree cells to SLVT where a hold
 miss has no SLVT data cell (on D7 it found nothing to swap). D7 met every
-target that these checks read. The candidate commit a5a3559 takes D7's
-timing views, and a clean `make signoff` of it is release 1.2's closing
-run.
+target that these checks read. Its views went into a candidate commit
+that made the drawn tree the default, and that commit's clean run R10 gave
+SIGNOFF FAIL on `rebuilt` alone, with every other check and the own clock
+and cell checks passing (setup +12.8 ps, hold +8.5/+10.3/+12.3 ps at
+FF/TT/SS, port skew 21.1 ps, 34.58 mW with 5.02 mW in the clock network,
+drop 1.65%): D7 had begun from a build whose tree stage had rewritten the
+scan chain list that the stage reads, so R10 ordered its chains otherwise
+and its views differ from D7's. The tree stage now keeps the placement's
+list apart. The next candidate takes R10's views, and release 1.2 waits
+for its clean run.
 
 ## Documents
 
