@@ -8,9 +8,9 @@ FLOW_HOME ?= /opt/orfs/flow
 # line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# clock tree: the tree builder's (builder) or the one drawn along the macro
-# row by clock_tree.tcl (designed)
-FLOW_CLOCK_TREE ?= builder
+# clock tree: the one drawn along the macro row by clock_tree.tcl (designed,
+# release 1.2 on) or the tree builder's of release 1.1 (builder)
+FLOW_CLOCK_TREE ?= designed
 
 # With the drawn tree, repair after global route works to a hold margin of
 # 18 ps in place of 15 ps, since the release holds hold at +5 ps or more at

@@ -142,6 +142,13 @@ built = "build/handoff/clat.lef"
 committed = "views/clat_*.lib"
 built = "build/handoff/clat_*.lib"
 
+# Release 1.2 holds the virus power 10% below release 1.1's 46.34 mW (run
+# R8), from the same workload run, with the clock tree drawn along the
+# macro row in place of the tree builder's.
+[[goal]]
+figure = "power_mw"
+max = 41.7
+
 [power]
 workload = "test=workload"
 # The bump array is centred on the die (355.320 x 88.830 um) at a 40 um pitch,
