@@ -395,10 +395,12 @@ therefore holds `test_mode` and `scan_en` high for half of the time in
 functional operation, changes `bist_start` and every AXI4-Lite input at
 random, and changes the stream data whether or not a beat is valid. No
 sequence at the ports can produce such a load. The virus is the worst legal
-load and remains the worst case on record. In run R9 it drew 46.34 mW at the
-slow corner (an estimate, because the SRAM views are typical and abstract),
-with a worst drop of 1.78% on VDD and 1.85% on VSS at the virus power and
-2.22% and 2.31% at 1.25 times, against the limits of 2.4% and 3%.
+load and remains the worst case on record. In run R11 (release 1.2, the
+drawn clock tree) it drew 34.58 mW at the slow corner (an estimate, because
+the SRAM views are typical and abstract), with a worst drop of 1.35% on VDD
+and 1.65% on VSS at the virus power and 1.69% and 2.06% at 1.25 times,
+against the limits of 2.4% and 3%. In run R9 (release 1.1, the tree
+builder's tree with SLVT buffers) it drew 46.34 mW, with 1.78% and 1.85%.
 
 Floorplan
 ---------
@@ -440,6 +442,13 @@ Signals are routed on M1 to M7. M8 and M9 carry only the supply.
 
 Clock tree
 ----------
+
+From release 1.2 on the flow draws both trees by script along the macro row
+(`FLOW_CLOCK_TREE=designed`, the default), as the section on the drawn tree
+below describes; the steps after the tree (macro gates, constraints read
+again, the control clock's delay, repair, clock wires) and the ECO stage
+serve both trees. This section first describes the tree builder's tree of
+release 1.1, which `FLOW_CLOCK_TREE=builder` still builds.
 
 `clk` enters on the north edge at the spine. The flow's tree builder builds
 both trees after placement from clustered sinks. It puts the clock gates on
@@ -583,8 +592,8 @@ at the port registers is judged by the sign-off command.
 Drawn tree
 ~~~~~~~~~~
 
-With `FLOW_CLOCK_TREE=designed` the flow draws both trees by script after
-placement (`flow/clock_tree.tcl`) in place of the tree builder. The tree has
+With `FLOW_CLOCK_TREE=designed`, the default from release 1.2 on, the flow
+draws both trees by script after placement (`flow/clock_tree.tcl`) in place of the tree builder. The tree has
 the same levels everywhere, so that gated and free registers of one region
 share the tree down to their branch, and all of it is LVT.
 

@@ -596,3 +596,18 @@ tree, where hold is not meaningful. Cell area leaves out the macros.
      - 71,852 cells, 10 macros
      - 11,007
      - `drawn-tree.rst`
+   * - R11
+     - `make signoff` on a clean clone of 3e29424 (release 1.2, drawn
+       tree, R10's views and record), 8 threads, one invocation, `record`
+       compared
+     - GDS and sign-off: SIGNOFF PASS, 30 checks passed, own checks
+       passed, exit status 0; R10 repeated exactly; `--release` SIGNOFF
+       PASS
+     - +12.8
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0 router faults, DRC passed
+     - 71,852 cells, 10 macros
+     - 11,007
+     - `closure-r11.rst`

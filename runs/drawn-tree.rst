@@ -298,6 +298,22 @@ a clean placement (the CI dry run's, byte for byte R9's) wrote a chain list
 equal to R10's. The next candidate takes R10's views, and its clean run is
 to repeat R10.
 
+R11: the release run
+--------------------
+
+Commit 3e29424 is the second candidate: a5a3559 with R10's views and R10's
+runs/signoff.csv. R11, one `make signoff NUM_CORES=8 SIGNOFF_JOBS=14` on a
+clean clone of it without `--record`, repeated R10 exactly (the placement,
+the tree stage's database and chain list, the routed and final databases,
+the views and the hand-off tables byte for byte; of the sign-off's 112
+figures only the bench's wall time differed) and gave SIGNOFF PASS with 30
+checks passed and every own check passing, and `--release` on its build
+gave SIGNOFF PASS. The R10 column below therefore holds R11's figures too,
+and [R11's record](closure-r11.rst) gives the run, its worst paths and a
+before-and-after table against R9. The repair logs of R10 and R11 give the
+same hold-buffer counts as their databases (1,660 at the tree stage, 6,715
+and 23 in the two rounds after global route), unlike D7's above.
+
 Before and after
 ----------------
 
@@ -333,7 +349,7 @@ drives a clock net, and cells named `hold*`).
      - 5.05
      - 5.02
    * - registers
-     - 7.46
+     - 7.45
      - 7.59
      - 7.58
      - 7.58

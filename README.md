@@ -10,53 +10,60 @@ clock, a 500 MHz AXI4-Lite control clock and ten SRAM macros, implemented with
 OpenROAD-flow-scripts and the project's own floorplan, power-grid and scan
 scripts.
 
-![R9, routed: scan flops by unit around the macro row (the picture of R8, which R9 repeated)](runs/r8-final.png)
+![R11, routed: flops by unit around the macro row (the picture of R10, which R11 repeated)](runs/r10-final.png)
 
-The block is signed off. Run R9, the release run of release 1.1, one
-`make signoff` on a clean clone of commit dcad11d with an empty build
+![R11's clock tree: root and trunk along the macro row in yellow, tap wires in orange, branch wires in blue, leaf buffers in green and clock gates in magenta](runs/r10-clock.png)
+
+The block is signed off. Run R11, the release run of release 1.2, one
+`make signoff` on a clean clone of commit 3e29424 with an empty build
 folder, gave `SIGNOFF PASS` at `clat` with 30 checks passed in every mode
 and corner, and every own check passed (scan shift through all eight chains
 and memory BIST on the final netlist, the four-state reset check, SLVT
-share, utilization, clock insertion, skew and macro lead). It repeated run
-R8 (commit ac7e5db) exactly, and the committed views equal the rebuilt ones
-byte for byte. The RTL is frozen, with an outline of 355.320 x 88.830 um.
-The SRAM views are abstract and typical only, so every figure that passes
-through a macro (timing, power, drop) is an estimate.
+share, utilization, clock insertion, skew and macro lead). Release 1.2
+draws the clock tree by script along the macro row in place of the tree
+builder's tree, which lowered the virus power from 46.34 to 34.58 mW. R11
+repeated run R10, the clean run of the first candidate, exactly, and the
+committed views equal the rebuilt ones. The RTL is frozen, with an outline
+of 355.320 x 88.830 um. The SRAM views are abstract and typical only, so
+every figure that passes through a macro (timing, power, drop) is an
+estimate.
 
 ## Targets and measured results
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; frozen, antenna, levels and faults not applicable | dcad11d, run R9 |
-| upstream throughput (`up_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | dcad11d, run R9 |
-| downstream throughput (`down_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | dcad11d, run R9 |
-| upstream latency (`up_latency_cycles`) | at most 12 | 9 | dcad11d, run R9 |
-| downstream latency (`down_latency_cycles`) | at most 12 | 12 | dcad11d, run R9 |
-| testbench runs, RTL and both netlists | all pass | 16 of 16 bench items; 24 of 24 gate-level items | dcad11d, run R9 |
-| line and branch coverage | 90% | 99.2% lines, 98.8% branches | dcad11d, run R9 |
-| mutants, all modules | 26 of 30 | 28 of 30, passed | dcad11d, run R9 |
-| mutants, control logic | 14 of 20 | 19 of 20, passed | dcad11d, run R9 |
-| RTL against the netlist | every register matched | passed; 14 constant registers listed as folded | dcad11d, run R9 |
-| instances | about 50,000 | 73,952 cells placed (taps and fill not counted), 10 macros | dcad11d, run R9 |
-| utilization | 53% at placement | 53.1% at floorplan; 50.2% of the core less macros after routing | dcad11d, run R9, `scripts/check_cells.py` |
-| outline | 4:1, 31,563.0 to 31,563.2 um2 | 355.320 x 88.830 um die, 31,563.1 um2 | dcad11d, run R9 |
-| setup, every mode, SS | 0 ps | +7.1 ps (func) | dcad11d, run R9 |
-| hold, every mode, FF, TT and SS | 0 ps | +3.4 ps at FF, +8.3 ps at TT, +11.7 ps at SS | dcad11d, run R9 |
-| port skew | within 5% of the period or 30 ps of the mean | 47.9 ps at FF, 42.3 ps at TT, 36.9 ps at SS (limit 50 ps), passed | dcad11d, run R9 |
-| clock-pin slew at TT | at most 60 ps | 42.7 ps, no pin over | dcad11d, run R9 |
-| signal slew | at most 320 ps | no pin over, every corner | dcad11d, run R9 |
-| clock insertion delay, SS | at most 400 ps | 395.8 ps `clk`, 313.8 ps `ctl_clk` | dcad11d, run R9, `scripts/check_clock.tcl` |
-| clock skew over all registers, SS | at most 100 ps | 76.8 ps `clk`, 32.4 ps `ctl_clk` | dcad11d, run R9, `scripts/check_clock.tcl` |
-| macro clock lead | 110 +/- 30 ps | 91.2 to 115.5 ps | dcad11d, run R9, `scripts/check_clock.tcl` |
-| SLVT share | at most 25% | 5.3% | dcad11d, run R9, `scripts/check_cells.py` |
-| static IR drop, VDD, at the virus power (46.3 mW, estimate) | at most 2.4% | 11.19 mV, 1.78% | dcad11d, run R9, `make handoff` |
-| static IR drop, VSS, at the virus power | at most 2.4% | 11.66 mV, 1.85% | dcad11d, run R9, `make handoff` |
-| static IR drop, VDD, at 1.25 times the virus power (57.9 mW) | at most 3% | 13.99 mV, 2.22% | dcad11d, run R9, `make handoff` |
-| static IR drop, VSS, at 1.25 times the virus power | at most 3% | 14.57 mV, 2.31% | dcad11d, run R9, `make handoff` |
-| DRC, routing, LVS | clean | 0 router faults, DRC passed (0 beyond the stock markers), LVS passed (metal traced, no device deck) | dcad11d, run R9 |
-| scan shift through all chains, final netlist | pass | 7 chains of 1,965 or 1,966 flops and one of 443 flops, all pass | dcad11d, run R9, `tests/gatelevel/run.sh` |
-| memory BIST, final netlist | pass | pass after 2,570 cycles | dcad11d, run R9, `tests/gatelevel/run.sh` |
-| no control output unknown after reset | pass | pass (RTL) | dcad11d, run R9, `tests/xcheck/run.sh` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; frozen, antenna, levels and faults not applicable | 3e29424, run R11 |
+| upstream throughput (`up_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | 3e29424, run R11 |
+| downstream throughput (`down_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | 3e29424, run R11 |
+| upstream latency (`up_latency_cycles`) | at most 12 | 9 | 3e29424, run R11 |
+| downstream latency (`down_latency_cycles`) | at most 12 | 12 | 3e29424, run R11 |
+| testbench runs, RTL and both netlists | all pass | 16 of 16 bench items; 24 of 24 gate-level items | 3e29424, run R11 |
+| line and branch coverage | 90% | 99.2% lines, 98.8% branches | 3e29424, run R11 |
+| mutants, all modules | 26 of 30 | 28 of 30, passed | 3e29424, run R11 |
+| mutants, control logic | 14 of 20 | 19 of 20, passed | 3e29424, run R11 |
+| RTL against the netlist | every register matched | passed; 14 constant registers listed as folded | 3e29424, run R11 |
+| instances | about 50,000 | 71,852 cells placed (taps and fill not counted), 10 macros | 3e29424, run R11 |
+| utilization | 53% at placement | 53.1% at floorplan; 46.9% of the core less macros after routing | 3e29424, run R11, `scripts/check_cells.py` |
+| outline | 4:1, 31,563.0 to 31,563.2 um2 | 355.320 x 88.830 um die, 31,563.1 um2 | 3e29424, run R11 |
+| setup, every mode, SS | 0 ps | +12.8 ps (func and bist) | 3e29424, run R11 |
+| hold, every mode, FF, TT and SS | 0 ps; release 1.2: +5 ps | +8.5 ps at FF, +10.3 ps at TT, +12.3 ps at SS | 3e29424, run R11 |
+| port skew of `clk` | within 5% of the period or 30 ps of the mean; release 1.2: at most 45 ps | 17.2 ps at FF, 16.9 ps at TT, 21.1 ps at SS in func and bist (limit 50 ps), passed | 3e29424, run R11 |
+| port skew of `ctl_clk` | within 5% of the period or 30 ps of the mean | 31.3 ps at FF, 35.5 ps at TT, 42.9 ps at SS (limit 100 ps), passed | 3e29424, run R11 |
+| clock-pin slew at TT | at most 60 ps | 39.1 ps, no pin over | 3e29424, run R11 |
+| signal slew | at most 320 ps | no pin over at any corner, worst 300 ps at SS | 3e29424, run R11 |
+| clock insertion delay, SS | at most 400 ps | 321.4 ps `clk`, 311.5 ps `ctl_clk` | 3e29424, run R11, `scripts/check_clock.tcl` |
+| clock skew over all registers, SS | at most 100 ps | 80.6 ps `clk`, 70.2 ps `ctl_clk` | 3e29424, run R11, `scripts/check_clock.tcl` |
+| macro clock lead | 110 +/- 30 ps | 89.8 to 130.4 ps | 3e29424, run R11, `scripts/check_clock.tcl` |
+| SLVT share | at most 25% | 1.0% (730 of 71,852 cells) | 3e29424, run R11, `scripts/check_cells.py` |
+| virus power, estimate | release 1.2: at most 41.7 mW | 34.58 mW, of which the clock network 5.02 mW (release 1.1: 46.34 and 16.79 mW) | 3e29424, run R11 |
+| static IR drop, VDD, at the virus power (34.6 mW, estimate) | at most 2.4% | 8.51 mV, 1.35% | 3e29424, run R11, `make handoff` |
+| static IR drop, VSS, at the virus power | at most 2.4% | 10.41 mV, 1.65% | 3e29424, run R11, `make handoff` |
+| static IR drop, VDD, at 1.25 times the virus power (43.2 mW) | at most 3% | 10.63 mV, 1.69% | 3e29424, run R11, `make handoff` |
+| static IR drop, VSS, at 1.25 times the virus power | at most 3% | 13.01 mV, 2.06% | 3e29424, run R11, `make handoff` |
+| DRC, routing, LVS | clean | 0 router faults, DRC passed (0 beyond the stock markers), LVS passed (metal traced, no device deck) | 3e29424, run R11 |
+| scan shift through all chains, final netlist | pass | 7 chains of 1,965 or 1,966 flops and one of 443 flops, all pass | 3e29424, run R11, `tests/gatelevel/run.sh` |
+| memory BIST, final netlist | pass | pass after 2,570 cycles | 3e29424, run R11, `tests/gatelevel/run.sh` |
+| no control output unknown after reset | pass | pass (RTL) | 3e29424, run R11, `tests/xcheck/run.sh` |
 
 Runs are recorded in [runs/](runs/README.rst). Figures from the unit-level
 timing scripts of the development are not in this table.
@@ -67,48 +74,45 @@ Closed: the specification and interface documents, the design review table,
 the Murphi models, the RTL (frozen), the reference model and the
 self-checking testbench with a faulty-macro run, the power virus, the
 constraints for the three modes, and the flow to GDS with the designed
-floorplan, scan, scan-enable tree, clock tree steps (outlying registers
-moved to nearer leaves, long leaves split behind their buffer, SLVT tree
-buffers) and macro lead, the M8 and M9 grid, calibrated parasitic estimates
-and margins, and the ECO stage on the routed database. Sign-off passed in
-run R8 from a clean checkout and again in run R9, the release run of
-release 1.1, which also holds the two bench cases added after R8 for
-mutants that survived its draw. The specification's test section lists the
-three survivors left, with the reason that no test at the ports can see
-them. `make handoff` writes every hand-off view.
+floorplan, scan, scan-enable tree, the clock tree drawn by script along the
+macro row with its macro lead, the M8 and M9 grid, calibrated parasitic
+estimates and margins, and the ECO stage on the routed database. Sign-off
+passed in run R8 from a clean checkout, in run R9, the release run of
+release 1.1, and in run R11, the release run of release 1.2, which replaced
+the tree builder's tree by the drawn one. The specification's test section
+lists the three mutants that survive, with the reason that no test at the
+ports can see them. `make handoff` writes every hand-off view.
 
-Open and thin: the port skew passes by 2.1 ps at FF and hold at FF by
-3.4 ps, both held by the ECO's threshold swaps of the tree; a flat
-chip-level analysis may read hold inside the block a few picoseconds worse
-than the block alone. The SLVT tree costs about 6.6 mW at the virus
-(46.3 mW against run R5's 39.7 mW), most of it in the clock network. The
-plan's trunk along the macro row is drawn only by the tree of release 1.2,
-which is not yet the default (see below), and the instance count stands
-above the plan's estimate. Legal traffic of back-to-back
-2 KiB datagrams, or of more than four direct packets behind each
-reassembled datagram, holds `wan_in` below one beat per cycle (0.58 at
+Open and thin: the hold buffers were not reduced (8,398 against release
+1.1's 8,290): the drawn tree cut those of the tree stage from 3,940 to
+1,660, but global route added more. The beat buffers lead the registers by
+129.2 and 130.4 ps, inside 110 +/- 30 ps but near its top, and the tree is
+sized on placement estimates that read the far banks' clocks 20 to 40 ps
+early. The instance count stands above the plan's estimate. Legal traffic
+of back-to-back 2 KiB datagrams, or of more than four direct packets behind
+each reassembled datagram, holds `wan_in` below one beat per cycle (0.58 at
 worst), and the bench reports throughput as a figure only. The sign-off's
-DRC reads a sample of the die's windows, its LVS traces metal only (the
-kit has no device deck), and its RTL comparison leaves 138 of 45,190
-compare points to random simulation. [The record of run R9](runs/closure-r9.rst)
-lists what it left out.
+DRC reads a sample of the die's windows, its LVS traces metal only (the kit
+has no device deck), and its RTL comparison leaves 133 of 45,190 compare
+points to random simulation. [The record of run R11](runs/closure-r11.rst)
+lists what it left out, and the list under Releases below gives the rest.
 
-## Release 1.2 in progress: the drawn clock tree
+## Release 1.2: the drawn clock tree
 
 Release 1.2 replaces the tree builder's clock tree by one drawn by script
 along the macro row (`flow/clock_tree.tcl`, the specification's section on
 the drawn tree): a root at the spine, trunks in the channels of slices 1 and
 6, a tap in every gap of the macro row, a branch for each band of a tap's
 region, and a leaf buffer or a copy of the clock gate for each cluster of
-at most 20 registers, all LVT. `make ... FLOW_CLOCK_TREE=designed` builds
-it; the default stays the tree builder's tree of release 1.1 until a clean
-`make signoff` with the drawn tree has passed. [Its trials](runs/drawn-tree.rst) ran on run R9's
-placement. Trial D3 (commit 5b96872) went through the whole sign-off, and
+at most 20 registers, all LVT. It is the flow's default from commit
+3e29424 on; `FLOW_CLOCK_TREE=builder` builds release 1.1's tree instead.
+[Its trials](runs/drawn-tree.rst) ran on run R9's placement, which the
+tree does not change. Trial D3 (commit 5b96872) went through the whole sign-off, and
 trials D6 (commit ac0b0fd) and D7 (commits bcbf02a and b8b2e45) through the
 sign-off's timing, electrical, clock, power and drop checks and the own
 clock and cell checks, with these results against release 1.1 (run R9):
 
-| figure | release 1.1 (R9) | drawn tree (D3) | drawn tree (D6) | drawn tree (D7) | candidate run (R10) | release 1.2 target |
+| figure | release 1.1 (R9) | drawn tree (D3) | drawn tree (D6) | drawn tree (D7) | candidate run R10 and release run R11 | release 1.2 target |
 |---|---|---|---|---|---|---|
 | virus power (estimate) | 46.34 mW | 34.60 mW | 34.81 mW | 34.87 mW | 34.58 mW | at most 41.7 mW |
 | clock network power | 16.79 mW | 5.03 mW | 5.05 mW | 5.05 mW | 5.02 mW | reported |
@@ -139,8 +143,9 @@ FF/TT/SS, port skew 21.1 ps, 34.58 mW with 5.02 mW in the clock network,
 drop 1.65%): D7 had begun from a build whose tree stage had rewritten the
 scan chain list that the stage reads, so R10 ordered its chains otherwise
 and its views differ from D7's. The tree stage now keeps the placement's
-list apart. The next candidate takes R10's views, and release 1.2 waits
-for its clean run.
+list apart. The second candidate, commit 3e29424, took R10's views and
+renewed runs/signoff.csv from R10, and its clean run R11 repeated R10 and
+gave SIGNOFF PASS (the table at the top).
 
 ## Documents
 
@@ -195,8 +200,9 @@ the final netlist in Icarus, the four-state reset check, the SLVT share and
 utilization, and the clock insertion delay, skew and macro lead), and last
 every hand-off view. `SIGNOFF_JOBS` sets the sign-off's job count and
 `SIGNOFF_ARGS` passes options such as `--record`. It takes about three
-hours on 8 threads (3 h 19 min in run R8, alone on the machine, and
-3 h 45 min in run R9 beside other runs).
+hours on 8 threads (3 h 19 min in run R8, alone on the machine,
+3 h 45 min in run R9 beside other runs, and 3 h 17 min in run R11 with the
+drawn tree).
 
 `make handoff` writes into build/handoff/ the GDS, the netlist with and
 without physical cells, the abstract LEF, Liberty models at SS, TT and FF in
@@ -210,13 +216,15 @@ broken chain, a short chain list and a RAM with a stuck bit.
 
 ## Releases
 
-A release is named by its commit. The tags `v1.0` and `v1.1` mark the
-same commits where a clone carries tags, but nothing here depends on them.
+A release is named by its commit. The tags `v1.0`, `v1.1` and `v1.2` mark
+the same commits where a clone carries tags, but nothing here depends on
+them.
 
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | fc62799 | R3 | not signed off: SIGNOFF FAIL |
 | 1.1 | dcad11d | R9 | signed off: SIGNOFF PASS, and `--release` SIGNOFF PASS |
+| 1.2 | 3e29424 | R11 | signed off: SIGNOFF PASS, and `--release` SIGNOFF PASS |
 
 Release 1.0 holds the frozen RTL, its testbench and the flow that built
 run R3, with the hand-off views of that run. `make signoff` gave SIGNOFF
@@ -252,3 +260,48 @@ What the sign-off of release 1.1 leaves out, and what stands thin:
   FF by 3.4 ps, both held by the ECO's threshold swaps of the tree. A flat
   chip-level analysis may read hold inside the block a few picoseconds
   worse than the block alone.
+
+Release 1.2 keeps release 1.1's RTL, testbench, constraints, floorplan and
+power grid, and replaces the clock tree: the flow draws it by script along
+the macro row (`flow/clock_tree.tcl`), all LVT, in place of the tree
+builder's tree with its SLVT buffers and leaf repairs, and the ECO stage
+gains a capture-side hold step for it. Against release 1.1 (run R9) the
+virus power fell from 46.34 to 34.58 mW and the clock network's share from
+16.79 to 5.02 mW, the tree cells from 3,744 (2,864 SLVT) to 1,662 (one
+SLVT), the port skew of `clk` at its worst corner from 47.9 to 21.1 ps,
+and hold at FF rose from +3.4 to +8.5 ps. Its release run R11, `make
+signoff` on a clean clone of 3e29424, gave SIGNOFF PASS with every own
+check passing and repeated run R10, from which 3e29424 took its views and
+runs/signoff.csv, and `signoff run signoff/clat.toml --release` on that
+build gave SIGNOFF PASS with 30 checks passed and no line failing. The table above gives its figures,
+[its record](runs/closure-r11.rst) the run and its worst paths, and
+[the trials' record](runs/drawn-tree.rst) the tree's trials and a
+before-and-after table. The commit after 3e29424 that records R11 changes
+only documents and runs/.
+
+What the sign-off of release 1.2 leaves out, and what stands thin:
+
+- DRC reads a sample of the die's windows (65 of 324), LVS traces the metal
+  only, the SRAM views are abstract and typical only, and the RTL
+  comparison leaves 133 of 45,190 compare points to random simulation, as
+  in release 1.1.
+- The hold buffers were not reduced: 8,398 against release 1.1's 8,290.
+  The drawn tree cut those of the tree stage from 3,940 to 1,660, but the
+  global-route stage added 6,738 against 4,350. In R10 and R11 the repair
+  logs and the database agree (1,660 at the tree stage, 6,715 and 23 in
+  the two rounds after global route); in trial D7 the log gave 3,350 after
+  global route and the database 5,806 more, and that difference was not
+  traced.
+- The beat buffers lead the registers by 129.2 and 130.4 ps, inside
+  110 +/- 30 ps but near its top.
+- The tree is sized on placement estimates that read the far banks' clocks
+  20 to 40 ps earlier than extraction; the margins and the macro trim's
+  tolerance of 45 ps allow for it, but the estimate is not corrected.
+- Hold at FF passes the release's +5 ps target by 3.5 ps (+8.5 ps on the
+  scan input of chain 1), one ECO swap of a clock gate to SLVT included. A
+  flat chip-level analysis may read hold inside the block a few
+  picoseconds worse than the block alone.
+- The tree builder's flow of release 1.1 (`FLOW_CLOCK_TREE=builder`) was
+  not run again after the changes of release 1.2; by reading, they leave it
+  as it was (its macro trim stays at 15 ps, the ECO's capture-side step runs
+  only with the drawn tree, and a clean run reads the same chain list).
