@@ -7,8 +7,8 @@ translated to IPv6 for the WAN PON framer. IPv6 packets from the WAN are
 reassembled where fragmented, translated back to IPv4 and restored to their
 private address. It is one flat block, `clat`, in ASAP7 with a 1.0 GHz core
 clock, a 500 MHz AXI4-Lite control clock and ten SRAM macros, implemented with
-OpenROAD-flow-scripts and the project's own floorplan, power-grid and scan
-scripts.
+OpenROAD-flow-scripts and the project's own floorplan, power-grid, scan and
+clock-tree scripts.
 
 ![R11, routed: flops by unit around the macro row (the picture of R10, which R11 repeated)](runs/r10-final.png)
 
@@ -19,7 +19,9 @@ The block is signed off. Run R11, the release run of release 1.2, one
 folder, gave `SIGNOFF PASS` at `clat` with 30 checks passed in every mode
 and corner, and every own check passed (scan shift through all eight chains
 and memory BIST on the final netlist, the four-state reset check, SLVT
-share, utilization, clock insertion, skew and macro lead). Release 1.2
+share, utilization, clock insertion, skew and macro lead), and `signoff
+run signoff/clat.toml --release` on its build gave `SIGNOFF PASS` too.
+Release 1.2
 draws the clock tree by script along the macro row in place of the tree
 builder's tree, which lowered the virus power from 46.34 to 34.58 mW. R11
 repeated run R10, the clean run of the first candidate, exactly, and the
@@ -104,11 +106,12 @@ along the macro row (`flow/clock_tree.tcl`, the specification's section on
 the drawn tree): a root at the spine, trunks in the channels of slices 1 and
 6, a tap in every gap of the macro row, a branch for each band of a tap's
 region, and a leaf buffer or a copy of the clock gate for each cluster of
-at most 20 registers, all LVT. It is the flow's default from commit
+at most 20 registers, all LVT (in R11 the ECO stage swapped one clock gate
+to SLVT for hold). It is the flow's default from commit
 3e29424 on; `FLOW_CLOCK_TREE=builder` builds release 1.1's tree instead.
 [Its trials](runs/drawn-tree.rst) ran on run R9's placement, which the
-tree does not change. Trial D3 (commit 5b96872) went through the whole sign-off, and
-trials D6 (commit ac0b0fd) and D7 (commits bcbf02a and b8b2e45) through the
+tree does not change. Trial D3 (commit 5b96872) went through the whole
+sign-off, and trials D6 (commit ac0b0fd) and D7 (commits bcbf02a and b8b2e45) through the
 sign-off's timing, electrical, clock, power and drop checks and the own
 clock and cell checks, with these results against release 1.1 (run R9):
 
