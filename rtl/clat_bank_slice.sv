@@ -22,6 +22,7 @@ module clat_bank_slice #(
   input  logic [6:0]  table_set,
   input  logic        clear_start,
   output logic        clear_active,
+  output logic        clear_last,
 
   input  logic        frag_write_valid,
   input  logic [5:0]  frag_write_block,
@@ -131,8 +132,8 @@ module clat_bank_slice #(
   assign serve_insert = !serve_fwd && !rev_command && insert_command;
   assign serve_write = !serve_fwd && !rev_command && !insert_command && (write_count != 0);
   assign serve_read = !serve_fwd && !rev_command && !insert_command && (write_count == 0) && (read_count != 0);
-  assign serve_table = !serve_fwd && !rev_command && !insert_command && (write_count == 0) && (read_count == 0) && table_pending;
-  assign serve_clear = !serve_fwd && !rev_command && !insert_command && (write_count == 0) && (read_count == 0) && !table_pending && clear_active;
+  assign serve_table = !serve_fwd && !rev_command && !insert_command && (write_count == 0) && (read_count == 0) && table_pending && !clear_active;
+  assign serve_clear = !serve_fwd && !rev_command && !insert_command && (write_count == 0) && (read_count == 0) && clear_active;
 
   assign bank_access = serve_fwd || serve_rev || serve_insert || serve_write || serve_read || serve_table || serve_clear;
   assign bank_write = serve_insert || serve_write || serve_clear;
@@ -266,6 +267,10 @@ module clat_bank_slice #(
     end
   end
 
+  // the clear writes its last word in this cycle unless the port is held by
+  // an access that the clear's preconditions rule out
+  assign clear_last = clear_active && (clear_address == 7'd127);
+
   // read data, valid in the cycle after the access
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -337,6 +342,7 @@ module clat_bank_slice #(
       assert (!(fwd_request && (rev_command || insert_command)));
       assert (!(rev_command && insert_command));
       assert (!(table_command && table_pending));
+      assert (!(clear_last && !serve_clear));
     end
   end
 

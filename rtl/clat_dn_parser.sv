@@ -253,7 +253,8 @@ module clat_dn_parser #(
           payload_length <= be[31:16];
           hop_limit <= be[7:0];
           last_index <= 14'((be[31:16] + 17'd39) >> 3);
-          length_ok <= be[31:16] >= {11'd0, header_length(be[15:8])};
+          // the IPv4 total length P + 20 must fit in 16 bits
+          length_ok <= (be[31:16] >= {11'd0, header_length(be[15:8])}) && (be[31:16] <= 16'd65515);
           next_ok <= (be[15:8] == 8'd6) || (be[15:8] == 8'd17) || (be[15:8] == 8'd58) || (be[15:8] == 8'd44);
           fragment <= be[15:8] == 8'd44;
           code <= protocol_code(be[15:8]);

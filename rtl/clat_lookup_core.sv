@@ -45,6 +45,7 @@ module clat_lookup_core #(
   output logic [7:0]        table_command,
   output logic [6:0]        table_set,
   input  logic [7:0]        slice_clear_active,
+  input  logic [7:0]        slice_clear_last,
   input  logic [7:0][50:0]  slice_entry_data,
   input  logic [7:0][63:0]  slice_fragment_data,
   input  logic [7:0]        slice_read_entry_valid,
@@ -362,7 +363,9 @@ module clat_lookup_core #(
     end
   end
 
-  // table clear, every slice writing one address a cycle
+  // table clear, every slice writing one address a cycle. clear_busy falls
+  // after 128 cycles only if every slice that is still clearing writes its
+  // last word in the 128th, and otherwise stays high until they do
   always_ff @(posedge clk) begin
     if (core_reset) begin
       clear_busy <= 1'b0;
@@ -371,8 +374,9 @@ module clat_lookup_core #(
       clear_busy <= 1'b1;
       clear_count <= 7'd0;
     end else if (clear_busy) begin
-      clear_count <= clear_count + 7'd1;
-      if (clear_count == 7'd127) begin
+      if (clear_count != 7'd127) begin
+        clear_count <= clear_count + 7'd1;
+      end else if ((slice_clear_active & ~slice_clear_last) == 8'd0) begin
         clear_busy <= 1'b0;
       end
     end

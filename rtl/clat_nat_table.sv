@@ -64,6 +64,7 @@ module clat_nat_table (
   logic [7:0]       table_command;
   logic [6:0]       table_set;
   logic [7:0]       slice_clear_active;
+  logic [7:0]       slice_clear_last;
   logic [7:0][50:0] slice_entry_data;
   logic [7:0][63:0] slice_fragment_data;
   logic [7:0]       slice_read_entry_valid;
@@ -114,6 +115,7 @@ module clat_nat_table (
     .table_command            (table_command),
     .table_set                (table_set),
     .slice_clear_active       (slice_clear_active),
+    .slice_clear_last         (slice_clear_last),
     .slice_entry_data         (slice_entry_data),
     .slice_fragment_data      (slice_fragment_data),
     .slice_read_entry_valid   (slice_read_entry_valid),
@@ -147,6 +149,7 @@ module clat_nat_table (
       .table_set          (table_set),
       .clear_start        (clear_start),
       .clear_active       (slice_clear_active[b]),
+      .clear_last         (slice_clear_last[b]),
       .frag_write_valid   (frag_write_valid),
       .frag_write_block   (frag_write_block),
       .frag_write_word    (frag_write_word),

@@ -319,7 +319,9 @@ module clat_reasm #(
           word <= word + 9'd1;
           if (!skip) begin
             if (!lookup_ok) begin
+              // a word that found no block was never received
               no_block <= 1'b1;
+              seen_new <= 1'b1;
             end else begin
               seen_received <= seen_received || received;
               seen_new <= seen_new || !received;
