@@ -329,10 +329,11 @@ Design decisions
 ----------------
 
 - A direct packet of more than 64 bytes whose `tlast` disagrees with its
-  payload length is found after its descriptor has been pushed. It is sent as
-  far as it was received, ended with `tlast` (all bytes kept) or at its
-  stated length, and counted in `DN_DROP_MALFORMED` only. Shorter packets are
-  dropped whole.
+  payload length is found after its descriptor has been pushed. With an early
+  `tlast` it is sent as the IPv4 beats whose two stream words have both
+  arrived (8n - 24 bytes for n beats received), ended with `tlast`, and with a
+  late one at its stated length. It is counted in `DN_DROP_MALFORMED` only.
+  Shorter packets are dropped whole.
 - A fragment whose length error is found after its reassembly started (more
   than two data words) frees its context, and the fragment is counted in
   `DN_DROP_MALFORMED` only. A shorter one is dropped before reassembly and

@@ -341,6 +341,8 @@ Access rules:
   cycle returns either the old or the new value; the order is free.
 - `TABLE_INDEX` writes while `busy` is set are performed after the current
   read; `TABLE_DATA_*` then show the last read.
+- A table read started while `clearing` is set completes after the clear. A
+  table read while BIST runs completes and returns undefined data.
 
 Counters
 --------
@@ -430,7 +432,10 @@ Enable, drain and clear
 `enable` is cleared by either reset. While it is clear the configuration can
 be written. Normal operation is:
 
-1. Write the configuration with `enable` clear.
+1. Write the configuration with `enable` clear. The reset values of
+   `REASM_TICK` and `REASM_LIMIT` give a lifetime of 60 ticks of 2^32 cycles,
+   258 s at 1 GHz, beyond the 60 s of RFC 8200, section 4.5, so software sets
+   `REASM_TICK` here (999,999,999 gives ticks of one second).
 2. Set `enable`. The core waits until it holds no packet, loads its active
    configuration from the registers, discards every reassembly context and
    clears all 1,024 table entries and the victim pointers (`clearing`, 128
@@ -472,16 +477,18 @@ drops the packet with its counter.
      - `UP_DROP_UDP_ZERO`
 
 The `tlast` check of the first row can only be made on beats 0 to 3, because
-the IPv6 header may be on `wan_out` before a later beat arrives. A packet whose
-`tlast` comes on a later beat than ceil(T/8) - 1 is sent at length T and the
-extra beats are discarded. A packet whose `tlast` comes after beat 3 but before
-beat ceil(T/8) - 1 is sent at length T with zero bytes in place of the missing
+the IPv6 header may be on `wan_out` before a later beat arrives. A packet
+whose `tlast` comes on a later beat than ceil(T/8) - 1 is sent at length T and
+the extra beats are discarded if T is above 32. For T of at most 32 such a
+packet is malformed, because the check sees beat ceil(T/8) - 1 without
+`tlast`. A packet whose `tlast` comes after beat 3 but before beat
+ceil(T/8) - 1 is sent at length T with zero bytes in place of the missing
 beats, and `lan_in_tready` is held low while they are supplied. Both are
 counted in `UP_PACKETS`.
 
-The length checks are made with the IHL as sent, so a packet with options
-that is long enough for its protocol is counted under `UP_DROP_OPTIONS`. The
-IPv4 header checksum and the TTL are not checked.
+The minimum lengths of the first row (40 for TCP, 28 for UDP and ICMP) do not
+depend on the IHL, so a packet with options that meets them is counted under
+`UP_DROP_OPTIONS`. The IPv4 header checksum and the TTL are not checked.
 
 The NAT key is the source address, the source port (TCP, UDP) or the ICMP
 identifier, and the protocol code (0 ICMP, 1 TCP, 2 UDP). The table has 128
@@ -533,8 +540,7 @@ these are the source address, the source port and the addresses of the
 pseudo-header; for ICMP they are the type word, the identifier, and the
 whole IPv6 pseudo-header (source, destination, upper-layer length T - 20 and
 next header 58), which ICMP for IPv4 lacks. An adjusted UDP checksum of 0x0000
-is sent as 0xFFFF. The sum is folded so that a result of 0xFFFF plus one
-gives 0x0000 again, which is the ordinary end-around carry.
+is sent as 0xFFFF. This is equation 3 of RFC 1624.
 
 Downstream translation (WAN to LAN)
 -----------------------------------
@@ -549,7 +555,7 @@ ceil((40 + P)/8). The block's own IPv6 address A is `SRC_PREFIX` followed by
    * - check
      - counter
    * - version is 6, the beat with `tlast` is beat ceil((40 + P)/8) - 1, and P
-       is at least the header length below
+       is at least the header length below and at most 65,515
      - `DN_DROP_MALFORMED`
    * - the destination is A, and the source begins with `DST_PREFIX`
      - `DN_DROP_ADDRESS`
@@ -566,16 +572,18 @@ ceil((40 + P)/8). The block's own IPv6 address A is `SRC_PREFIX` followed by
 
 A `tlast` that disagrees with P is found in time to drop the packet only
 within its first 8 beats (64 bytes). A longer direct packet whose `tlast`
-disagrees is sent as far as it was received, ended with `tlast`, or at its
-stated length if `tlast` comes later, and is counted only in
-`DN_DROP_MALFORMED`. A fragment whose length error is found after more than
-two of its data words have entered reassembly discards its datagram and is
-counted only in `DN_DROP_MALFORMED`; a shorter one is dropped before
-reassembly and leaves its datagram intact.
+comes early is sent as the IPv4 beats whose two stream words have both
+arrived, 8n - 24 bytes for n beats received and ended with `tlast`, so the
+last 4 bytes received are not sent. One whose `tlast` comes late is sent at
+its stated length. Both are counted only in `DN_DROP_MALFORMED`. A fragment
+whose length error is found after more than two of its data words have entered
+reassembly discards its datagram and is counted only in `DN_DROP_MALFORMED`; a
+shorter one is dropped before reassembly and leaves its datagram intact.
 
 The header length is 20 for TCP, 8 for UDP and ICMPv6, and 8 plus 8 for a
 fragment header with the first 8 bytes of upper-layer data where the offset is
-0, or 8 plus 8 for any other fragment. The UDP zero check is counted under
+0, or 8 plus 8 for any other fragment. Other next headers have no minimum
+length, and the protocol row drops them. The UDP zero check is counted under
 `DN_DROP_MALFORMED` after the address and protocol checks.
 
 The IPv4 packet has this 20-byte header, followed by the IPv6 packet from
@@ -649,6 +657,11 @@ fragment, in order of arrival:
 6. The words are written and marked, and the fragment is counted in
    `DN_FRAGMENTS`.
 
+A fragment is taken when it reaches the head of the downstream beat buffer,
+behind direct packets that wait for `lan_out`, and its blocks are taken as
+its words arrive. Whether a context or blocks freed in that time by a
+time-out or a read-out serve it is free.
+
 A datagram is complete when its end is known and the count of received words
 equals its length in words. A complete context no longer matches. The
 datagram is then translated as an unfragmented packet of its protocol, whose
@@ -662,12 +675,12 @@ its allocation. When the age reaches `REASM_LIMIT` before the datagram is
 complete, the context is freed with its blocks, counted in
 `DN_REASM_TIMEOUT`, and `IRQ_STATUS.reassembly_timeout` is set.
 
-At most `REASSEMBLY_CONTEXTS` datagrams are held at once. Each of up to 8,192
-divided by `REASSEMBLY_CONTEXTS` bytes always finds its blocks. With 4
-contexts that is 2,048 bytes, the largest datagram accepted, so the pool
-cannot run out before the contexts do and `DN_REASM_NO_BLOCK` stays zero in
-this build. With more contexts, a datagram larger than its share, up to
-2,048 bytes, finds its blocks while blocks remain.
+At most `REASSEMBLY_CONTEXTS` datagrams are held at once. The 64 blocks are
+one pool, taken in order of arrival. While every datagram held is within
+8,192 / `REASSEMBLY_CONTEXTS` bytes, each finds its blocks, and a larger one
+can leave a later datagram without blocks (`DN_REASM_NO_BLOCK`). With 4
+contexts the share is 2,048 bytes, the largest datagram accepted, so
+`DN_REASM_NO_BLOCK` stays zero in this build.
 
 Output order
 ------------

@@ -166,11 +166,11 @@ In each cycle a slice serves one access, in this order:
      - fragment read, only while the write queue is empty
      - head of the read queue
    * - 6
-     - table read
-     - slice table register
-   * - 7
      - clear write
      - slice clear counter
+   * - 7
+     - table read, only while the slice is not clearing
+     - slice table register
 
 The core never sends a reverse read or an insert for a cycle in which the
 forward lookup holds the port, so ranks 1 to 3 never meet. A fragment word is
@@ -230,12 +230,15 @@ Table clear
 -----------
 
 `clear_start` starts a counter in each slice that writes zero to addresses 0
-to 127, one a cycle, at the lowest rank. `clear_busy` is high for exactly the
-128 cycles after `clear_start`, and the last word is written at the end of
-the last of them. The victim pointers are reset by `clear_start` itself. The
-clear must be started only with the table idle and no lookup requested until
-`clear_busy` falls. The slices and the core then stay in step, which an
-assertion checks.
+to 127, one a cycle, at rank 6. `clear_busy` is high for the 128 cycles after
+`clear_start`, and the last word is written at the end of the last of them. If
+a slice is still short of its last address in the 128th cycle, `clear_busy`
+stays high until that slice writes it. The victim pointers are reset by
+`clear_start` itself. The clear must be started only with the table idle and
+no lookup requested until `clear_busy` falls, so in normal operation nothing
+else holds the port and the clear takes exactly 128 cycles. Assertions check
+that no slice's last clear word is held back and that no slice is still
+clearing after `clear_busy` has fallen.
 
 `idle` is registered and is high when no request is offered at the table's
 inputs and no forward, reverse or table read is in flight, no insert is
@@ -288,7 +291,8 @@ The RTL asserts these preconditions of its neighbours and its own invariants:
 - No reverse read or insert sent to a slice in a cycle of a forward lookup,
   and no reverse read and insert to one slice together.
 - The data of a reverse lookup is in the slice's read register when the core
-  takes it, and no slice is still clearing after `clear_busy` has fallen.
+  takes it, no slice's last clear word is held back, and no slice is still
+  clearing after `clear_busy` has fallen.
 
 Decisions
 ---------
