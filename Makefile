@@ -4,7 +4,7 @@ PLACED = build/flow/results/asap7/clat/base/3_place.odb
 
 include flow/flow.mk
 
-.PHONY: all ci model model-tests cases-check table-bench xcheck bench activity early floorplan-check signoff gatelevel-selftest handoff
+.PHONY: all ci model model-tests cases-check table-bench reasm-bench xcheck bench activity early floorplan-check signoff gatelevel-selftest handoff
 
 all: ci
 
@@ -25,6 +25,10 @@ cases-check:
 # the protocol models' counterexamples on the table alone
 table-bench:
 	tests/table/run.sh
+
+# the reassembly with 16 contexts, where the block pool can fill
+reasm-bench:
+	tests/reasm/run.sh
 
 # no control output unknown after reset, in four-state Icarus
 xcheck:
@@ -70,4 +74,4 @@ HANDOFF_PARTS ?= all
 handoff:
 	HANDOFF_PARTS=$(HANDOFF_PARTS) scripts/handoff/run.sh $(HANDOFF_RESULTS) $(HANDOFF_SIGNOFF) $(HANDOFF_OUT) $(HANDOFF_VIEWS)
 
-ci: model-tests cases-check table-bench xcheck bench early floorplan-check
+ci: model-tests cases-check table-bench reasm-bench xcheck bench early floorplan-check
