@@ -375,7 +375,8 @@ class Clat:
         early = beats != expected and min(beats, expected) <= 8
         late = beats != expected and not early
         header_length = {6: 20, 17: 8, 58: 8, 44: 16}.get(next_header, 0)
-        malformed = version != 6 or early or payload < header_length
+        # the ipv4 total length P + 20 must fit in 16 bits
+        malformed = version != 6 or early or payload < header_length or payload > 0xFFFF - 20
         if fragment and not malformed and data[43] & 1:
             if (payload - 8) % 8 or payload - 8 < 8:
                 malformed = True

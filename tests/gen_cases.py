@@ -2021,6 +2021,108 @@ def stress_run(seed=41):
     return run
 
 
+def table_reads(run, index, count):
+    # each write is sent when the one before has been answered, which is a
+    # read about every 8 core cycles
+    for _ in range(count):
+        run.op(OP_WRITE_ASYNC, TABLE_INDEX, index, 0xF, OKAY)
+
+
+def fill_last_set(run, ways):
+    flows = run.flows_in_set(TABLE_SETS - 1, len(ways), (17,))
+    indices = run.establish(flows)
+    assert indices == [way * TABLE_SETS + TABLE_SETS - 1 for way in ways], indices
+    return flows[-1], indices[-1]
+
+
+def clear_reads_case(run):
+    # bank 7 clears set 127 last, and a table read that delays its clear
+    # would leave the last flow's entry at index 1023 for a lookup to hit
+    run.case("clear_reads")
+    flow, old = fill_last_set(run, range(8))
+    run.check_entry(old, run.model.entry(old).word())
+    run.disable()
+
+    # the flow's next packet waits at lan_in while the reads run
+    run.op(OP_CLOSED, 0)
+    run.write(CONTROL, 1)
+    run.model.enable(run.config)
+    table_reads(run, old, 24)
+    result = run.up_flow(flow)
+    assert result.index == TABLE_SETS - 1 and "UP_INSERTS" in result.counts, result
+    run.release()
+    run.poll(STATUS, RUNNING, RUNNING | CLEARING | DRAINING)
+    run.op(OP_AXI_SYNC)
+    run.settle()
+
+    # the new port answers and the old one no longer does
+    assert run.down_entry(result.index).counts == ["DN_PACKETS"]
+    assert run.down_entry(old, protocol=17).counts == ["DN_DROP_ENTRY"]
+    again = run.up_flow(flow)
+    assert again.index == result.index and again.counts == ["UP_PACKETS"], again
+    run.settle()
+    run.poll(TABLE_STATUS, 0, 1, 2000)
+    run.read(TABLE_INDEX, old)
+    run.read(TABLE_DATA_LO, 0)
+    run.read(TABLE_DATA_HI, 0)
+    run.check_entry(result.index, run.model.entry(result.index).word())
+
+    # the clear after the march test, with reads from 0 to 40 cycles after
+    # bist_done rises, and way 0 of the set taken by the step before
+    run.case("bist_clear")
+    for delay in range(0, 41, 8):
+        flow, old = fill_last_set(run, range(1, 8))
+
+        # pin and register starts in turn
+        if delay % 16:
+            run.op(OP_BIST_PIN, 2)
+        else:
+            run.write(CONTROL, 3)
+        run.op(OP_WAIT_PIN, 0, 20000)
+        run.op(OP_WAIT_PIN, 1, 30000)
+        run.wait(delay)
+        run.model.bist()
+        table_reads(run, old, 20)
+        result = run.up_flow(flow)
+        assert result.index == TABLE_SETS - 1 and "UP_INSERTS" in result.counts, result
+        run.release()
+        run.op(OP_AXI_SYNC)
+        run.poll(STATUS, RUNNING, RUNNING | CLEARING | BIST_BUSY)
+        run.read(BIST_RESULT, 0x10000)
+        run.settle()
+        run.check_entry(old, 0)
+        assert run.down_entry(result.index).counts == ["DN_PACKETS"]
+    run.settle()
+
+
+def payload_limit_case(run):
+    # P above 65,515 has no ipv4 total length. A translation at the limit
+    # is 8,192 beats, more than the bench takes in one packet, so that one
+    # is cut short by tlast and must still start on lan_out.
+    run.case("payload_limit")
+    index = run.establish(run.distinct_flows(1, protocols=(17,), fresh=True))[0]
+    run.counters()
+    largest = run.down_entry(index, protocol=17, length=65_535)
+    assert largest.counts == ["DN_DROP_MALFORMED"] and largest.output is None, largest.counts
+    run.counters()
+    above = run.down_entry(index, protocol=17, length=65_516)
+    assert above.counts == ["DN_DROP_MALFORMED"] and above.output is None, above.counts
+    for length, sent in ((65_515, True), (65_516, False)):
+        result = run.down(run.entry_packet(index, protocol=17, length=length), beats=24)
+        assert result.counts == ["DN_DROP_MALFORMED"] and result.output is None, result.counts
+        assert result.loose_beats == (24 if sent else 0), result.loose_beats
+    assert run.down_entry(index).counts == ["DN_PACKETS"]
+
+
+def regression_run(seed=43):
+    run = Run("regression", seed, 300000)
+    run.start(base_config(run.rng))
+    clear_reads_case(run)
+    payload_limit_case(run)
+    run.end()
+    return run
+
+
 RUNS = {
     "workload": (workload_run, "+test=workload"),
     "latency": (latency_run, "+test=latency"),
@@ -2034,6 +2136,7 @@ RUNS = {
     "bist": (bist_run, "+test=bist"),
     "bist_fault": (bist_fault_run, "+test=bist_fault +stuck_ram=g_slice[4] +stuck_regfile=u_upstream"),
     "stress": (stress_run, "+test=stress"),
+    "regression": (regression_run, "+test=regression"),
 }
 
 

@@ -218,6 +218,21 @@ class Downstream(unittest.TestCase):
         request = reply6("8054", "9a6d", kind="85")
         self.assertEqual(clat.downstream(pad(request), 6).counts, ["DN_DROP_PROTOCOL"])
 
+    def test_payload_limit(self):
+        clat = self.established()
+        for payload in (65515, 65516, 65535):
+            packet = bytearray(reply6("8054", "9a6d"))
+            packet[4:6] = payload.to_bytes(2, "big")
+            packet = bytes(packet) + bytes(40 + payload - len(packet))
+            result = clat.downstream(pad(packet), beats(packet))
+            if payload == 65515:
+                self.assertEqual(result.counts, ["DN_PACKETS"])
+                self.assertEqual(len(result.output), 65535)
+                self.assertEqual(result.output[2:4], b"\xff\xff")
+            else:
+                self.assertEqual(result.counts, ["DN_DROP_MALFORMED"])
+                self.assertIsNone(result.output)
+
 
 class LateLength(unittest.TestCase):
     def setUp(self):
