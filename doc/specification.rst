@@ -787,6 +787,14 @@ matching hold, because no sign-off mode lets it change within a core cycle. A
 shift simulation flushes every chain on the final netlist, and the memory
 BIST runs there too.
 
+Two unit testbenches run beside the block's testbench. The table's runs the
+protocol models' counterexamples. The reassembly's builds 16 contexts with
+the table's banks, because with the 4 of this build the block pool cannot
+fill. With 63 of the 64 blocks held, it checks that a fragment over received
+words and words beyond the last block is an overlap that frees its context
+and block, that an exact copy stays a duplicate, and that a fragment wholly
+in a new block is discarded for want of a block.
+
 The sign-off's mutant draw leaves three mutants that, on a reading of the
 RTL, no test at the ports can see:
 

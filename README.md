@@ -177,8 +177,9 @@ needs the Debian package `rumur`.
 
 `.ci/run` calls it. It runs the reference model's unit tests, checks that the
 committed cases equal freshly generated ones, runs the table's unit testbench
-of the protocol models' counterexamples and the four-state Icarus check that
-no control output is unknown after reset, runs
+of the protocol models' counterexamples, the reassembly's unit testbench with
+16 contexts and the four-state Icarus check that no control output is unknown
+after reset, runs
 `signoff run signoff/clat.toml --only lock,design,bench,coverage,mutants`,
 takes the flow through detailed placement, runs `signoff run --early` on the
 placed database, and holds the placed database and the flow settings to the
