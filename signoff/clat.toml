@@ -109,18 +109,14 @@ reason = "byte 0 of every beat belongs to the packet, and the upstream output ho
 
 # constant registers
 # These registers have no reset and only ever load 1: the valid bit of an
-# entry that the pending inserts hold, its copies on the reverse and table
-# read paths, and byte 0's keep bit in the WAN output skid buffer. Synthesis
-# replaces each by its constant, which the random runs then confirm.
+# entry that the pending inserts hold, the same bit of the insert register
+# that takes such an entry, and byte 0's keep bit in the WAN output skid
+# buffer. Synthesis replaces each by its constant, which the random runs then
+# confirm.
 [[retimed]]
 registers = [
   "u_table.u_core.u_pending.slot_entry[*][50]",
   "u_table.g_slice[0].u_slice.insert_entry[50]",
-  "u_table.u_core.rev_hold_entry[50]",
-  "u_table.u_core.rev_read_entry[50]",
-  "u_table.u_core.rev_data_entry[50]",
-  "u_table.u_core.rev_return_entry[50]",
-  "u_table.u_core.table_snapshot_entry[50]",
   "u_upstream.u_wan_output.skid[*][1]",
   "wan_out_tkeep[0]",
 ]
