@@ -479,6 +479,9 @@ step_done "port window"
 proc clock_ancestors {inst} {
   set found {}
   set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm clk]
+  }
   while {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] == 0} {
     set driver NULL
     foreach other [[$iterm getNet] getITerms] {
@@ -570,6 +573,23 @@ step_done "launch swaps"
 # start or the margin, setup stays above its floor, the port registers stay
 # in their window and the latest register and the spread within the own
 # clock targets. At most two cells are tried above each endpoint.
+#
+# A miss at a macro input, where the macro's clock comes late for a register
+# on an early leaf (run R12: bank 0's write data, -1.4 ps at FF), is met the
+# same way by the macro's own clock gate, the only cell tried above a macro.
+# It moves that macro alone, and it stays only if the macro's lead on the
+# register mean at the slow corner stays 2 ps inside its target.
+proc macro_lead_kept {macro clock_pins} {
+  set sum 0.0
+  foreach pin $clock_pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  set mean [expr {$sum / [llength $clock_pins]}]
+  set arrival [get_property [sta::find_pin [$macro getName]/clk] arrival_max_rise]
+  set lead_limit [expr {[setting CLOCK_MACRO_LEAD_PS 110.0] + [setting CLOCK_MACRO_TOLERANCE_PS 30.0] - 2.0}]
+  return [expr {$mean - $arrival <= $lead_limit}]
+}
+
 set capture_swaps 0
 if {$::env(CLOCK_TREE) eq "designed"} {
   for {set round 0} {$round < $rounds} {incr round} {
@@ -587,7 +607,8 @@ if {$::env(CLOCK_TREE) eq "designed"} {
       foreach miss $misses {
         lassign $miss end_name end_inst start_inst
         incr ends
-        if {$end_inst eq "NULL" || [[$end_inst getMaster] isBlock]} continue
+        if {$end_inst eq "NULL"} continue
+        set macro [[$end_inst getMaster] isBlock]
         set end_pin [sta::find_pin $end_name]
         set shared {}
         if {$start_inst ne "NULL"} {
@@ -597,7 +618,7 @@ if {$::env(CLOCK_TREE) eq "designed"} {
         }
         set tried 0
         foreach inst [clock_ancestors $end_inst] {
-          if {[dict exists $shared [$inst getName]] || $tried >= 2} break
+          if {[dict exists $shared [$inst getName]] || $tried >= ($macro ? 1 : 2)} break
           if {![regexp {^(BUF|INV|ICG).*_L$} [[$inst getMaster] getName]]} continue
           set faster [twin [$inst getMaster] L SL]
           if {$faster eq "NULL"} continue
@@ -613,6 +634,9 @@ if {$::env(CLOCK_TREE) eq "designed"} {
             lassign [port_window [clock_means $clock_pins] $port_pins] new_late new_early
             set keep [expr {$new_late <= max($late, $port_limit) && $new_early <= max($early, $port_limit)
                             && [clock_targets_kept $clock_pins $latest_start $skew_start]}]
+          }
+          if {$keep && $macro} {
+            set keep [macro_lead_kept $end_inst $clock_pins]
           }
           if {!$keep} {
             $inst swapMaster $before
