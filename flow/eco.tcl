@@ -576,18 +576,29 @@ step_done "launch swaps"
 #
 # A miss at a macro input, where the macro's clock comes late for a register
 # on an early leaf (run R12: bank 0's write data, -1.4 ps at FF), is met the
-# same way by the macro's own clock gate, the only cell tried above a macro.
-# It moves that macro alone, and it stays only if the macro's lead on the
-# register mean at the slow corner stays 2 ps inside its target.
-proc macro_lead_kept {macro clock_pins} {
+# same way by the macro's clock gate and then the macro root. Such a swap
+# stays only if every macro's lead on the register mean at the slow corner
+# stays 2 ps inside its target, since the root moves all of them.
+proc macro_leads_kept {clock_pins macro_pins} {
   set sum 0.0
   foreach pin $clock_pins {
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
   set mean [expr {$sum / [llength $clock_pins]}]
-  set arrival [get_property [sta::find_pin [$macro getName]/clk] arrival_max_rise]
   set lead_limit [expr {[setting CLOCK_MACRO_LEAD_PS 110.0] + [setting CLOCK_MACRO_TOLERANCE_PS 30.0] - 2.0}]
-  return [expr {$mean - $arrival <= $lead_limit}]
+  foreach pin $macro_pins {
+    if {$mean - [get_property $pin arrival_max_rise] > $lead_limit} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set macro_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    lappend macro_pins $pin
+  }
 }
 
 set capture_swaps 0
@@ -618,7 +629,7 @@ if {$::env(CLOCK_TREE) eq "designed"} {
         }
         set tried 0
         foreach inst [clock_ancestors $end_inst] {
-          if {[dict exists $shared [$inst getName]] || $tried >= ($macro ? 1 : 2)} break
+          if {[dict exists $shared [$inst getName]] || $tried >= 2} break
           if {![regexp {^(BUF|INV|ICG).*_L$} [[$inst getMaster] getName]]} continue
           set faster [twin [$inst getMaster] L SL]
           if {$faster eq "NULL"} continue
@@ -636,7 +647,7 @@ if {$::env(CLOCK_TREE) eq "designed"} {
                             && [clock_targets_kept $clock_pins $latest_start $skew_start]}]
           }
           if {$keep && $macro} {
-            set keep [macro_lead_kept $end_inst $clock_pins]
+            set keep [macro_leads_kept $clock_pins $macro_pins]
           }
           if {!$keep} {
             $inst swapMaster $before
