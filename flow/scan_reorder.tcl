@@ -41,11 +41,19 @@ proc reconnect {iterm net} {
 }
 
 # The pin that takes the last flop's output toward scan_out, through any
-# buffers that repair added.
+# buffers that repair added. The walk stops below a net with other loads:
+# repair may have put a buffer on the flop's output that drives functional
+# loads as well as the path to scan_out (run R12, chain of
+# context_top_word[1][7]), and moving that buffer's input would move those
+# loads to the new last flop.
 proc scan_out_input {chain} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set load NULL
   while {1} {
+    if {$load ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+      return $load
+    }
     set driver [$net getFirstOutput]
     set inst [$driver getInst]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
