@@ -684,7 +684,13 @@ above the start register, the leaf's gate or buffer first and at most two
 levels up, goes to its SLVT twin, under the conditions of the launch step.
 On D6's routed database two such swaps took that scan input from +4.4 to
 +7.2 ps at FF and the worst hold at TT and SS from +8.5 and +11.4 ps to
-+13.2 and +19.5 ps. Bank inputs are left to the lead above.
++13.2 and +19.5 ps. A miss at a macro input is met the same way by the
+macro's clock gate and then the macro root, and such a swap stays only if
+every macro's lead stays 2 ps inside 110 +/- 30 ps. In run R12 bank 0, the
+bank with the smallest lead (90.7 ps), took its clock after the write queue
+registers of an early branch at FF, and its gate took the worst write-data
+input from -1.4 to +4.9 ps, while the macro root would have pushed the beat
+buffers' leads past 138 ps.
 
 `ctl_clk` enters on the east edge, and its registers lie at the east end.
 Its tree has the same levels with one trunk and one tap there, and it
@@ -761,7 +767,10 @@ branches share little of the tree, so the 5% clock derates leave their `SI`
 paths short of hold. On the trial placement the regrouping cut the hold
 buffers from 9,434 to 2,393. Some regrouped `SI` nets are long, so the
 design is repaired for slew and capacitance once more before the timing
-repair that follows the tree.
+repair that follows the tree. The path to `scan_out` moves to the new last
+flop from the first net behind the old one that has no other load, because
+repair at placement can put a buffer on a last flop's output that also
+drives functional logic.
 
 Clock gates are `ICGx1_ASAP7_75t_L` behind a wrapper, with `scan_en` on
 `SE`, and synthesis gates a register enable from four registers upward.
