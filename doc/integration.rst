@@ -11,13 +11,13 @@ the east edge. Signals are routed inside the block on M1 to M7, and M8 and M9
 carry only the supply.
 
 These notes give what the hand-off views do not. The views and every figure
-in these notes come from run R11, the release run of release 1.2, one
-`make signoff` on a clean clone of commit 3e29424, whose sign-off gave
-SIGNOFF PASS in every mode and at every corner with every own check
-passing. Release 1.2 draws the clock tree by script along the macro row in
-place of the tree builder's tree of release 1.1 (run R9), which lowers the
-virus power from 46.34 to 34.58 mW and moves the clock insertion delays
-below.
+in these notes come from run R13 at commit 5c8907a, the layout of the
+repairs after release 1.2, whose sign-off passed every check in every mode
+and at every corner but the design check's count of bench runs (a fault of
+the command, listed as open), with every own check passing. The block draws
+its clock tree by script along the macro row, in place of the tree
+builder's tree of release 1.1 (run R9), which lowered the virus power from
+46.34 to 34.8 mW.
 
 Hand-off views
 --------------
@@ -115,46 +115,46 @@ payload toggling on most beats. In it the banks are accessed in 0.376 to
 in 0.306. Its power is given below as the sign-off's power check computes it,
 and as the hand-off activity file gives it on the final netlist with
 `clat_SS.spef` (`power/groups.rpt`), which reads about 2.4% lower. Most of
-the difference (0.56 of 0.85 mW, the macro row below) is the switching of
+the difference (0.54 of 0.83 mW, the macro row below) is the switching of
 the macros' read-data nets: OpenSTA takes no activity on the output pins of
 the kit's macros, whose Liberty gives those pins no function, so the nets
 count as idle when the file is read. Every power and drop figure in these
 notes is an estimate, because the SRAM views are abstract and
 typical-only.
 
-.. list-table:: Power of the virus workload in mW at the slow corner, run R11
+.. list-table:: Power of the virus workload in mW at the slow corner, run R13
    :header-rows: 1
 
    * - part
      - sign-off power check
      - hand-off activity file
    * - clock network
-     - 5.02
-     - 5.02
+     - 4.96
+     - 4.96
    * - registers
-     - 7.54
+     - 7.55
      - 7.42
    * - logic
-     - 6.01
-     - 5.86
+     - 6.34
+     - 6.17
    * - macros
-     - 16.00
+     - 15.98
      - 15.44
    * - total
-     - 34.58
-     - 33.73
+     - 34.82
+     - 33.99
    * - leakage, included above
-     - 2.37
-     - 2.37
+     - 2.45
+     - 2.45
 
 The specification limits the static drop on each rail to 3% of the supply at
-1.25 times the virus power (43.2 mW). Static drop is linear in the load
+1.25 times the virus power (43.5 mW). Static drop is linear in the load
 current, so the drop at 1.25 times the virus power is 1.25 times the drop at
 the virus power, and the limit is 2.4% at the virus power. The percentages
 below are of the 0.63 V supply, and the pin positions are in um from the
 block's origin.
 
-.. list-table:: Static drop, run R11
+.. list-table:: Static drop, run R13
    :header-rows: 1
 
    * - rail
@@ -162,12 +162,12 @@ block's origin.
      - at 1.25 times the virus power (at most 3%)
      - worst pin
    * - VDD
-     - 8.51 mV (1.35%)
-     - 10.63 mV (1.69%)
-     - the root buffer of the macro clock net of `clk` (`clk_macro_root`), (177.66, 44.55)
+     - 9.41 mV (1.49%)
+     - 11.76 mV (1.87%)
+     - the root buffer of the register clock net of `clk` (`clk_root`), (177.66, 44.55)
    * - VSS
-     - 10.41 mV (1.65%)
-     - 13.01 mV (2.06%)
+     - 10.48 mV (1.66%)
+     - 13.10 mV (2.08%)
      - downstream beat buffer, (193.83, 44.64)
 
 Clocks
@@ -184,7 +184,7 @@ asynchronous to either clock apart from the two reset pins.
 Each clock has its own tree inside the block, and the sign-off times the
 paths between the two domains from edges that are aligned at the pins, so the
 two clocks must arrive aligned at the block's pins. Inside the block the mean
-arrival of `ctl_clk` is 6.9 ps behind that of `clk` at the slow corner. The
+arrival of `ctl_clk` is 9.4 ps behind that of `clk` at the slow corner. The
 chip's tree must treat each clock pin as a sink with the insertion delay
 below, so that the neighbours' registers are clocked together with the
 block's port registers. The figures are the arrival of the active edge at
@@ -192,7 +192,7 @@ every register and macro clock pin (13,768 of `clk`, the 10 macros among
 them, and 443 of `ctl_clk`), from an ideal edge at the pin, with extracted
 parasitics and without derates.
 
-.. list-table:: Clock insertion delay in ps, run R11
+.. list-table:: Clock insertion delay in ps, run R13
    :header-rows: 1
 
    * - clock
@@ -202,34 +202,34 @@ parasitics and without derates.
      - max
    * - `clk`
      - SS
-     - 124.1
-     - 247.0
-     - 284.8
+     - 136.5
+     - 264.4
+     - 308.1
    * - `clk`
      - TT
-     - 97.4
-     - 189.8
-     - 223.0
+     - 109.3
+     - 205.0
+     - 244.7
    * - `clk`
      - FF
-     - 82.5
-     - 157.7
-     - 189.3
+     - 94.2
+     - 171.6
+     - 209.5
    * - `ctl_clk`
      - SS
-     - 205.8
-     - 253.9
-     - 283.3
+     - 203.2
+     - 273.8
+     - 301.5
    * - `ctl_clk`
      - TT
-     - 151.4
-     - 190.2
-     - 214.2
+     - 148.7
+     - 209.5
+     - 234.0
    * - `ctl_clk`
      - FF
-     - 120.7
-     - 154.3
-     - 174.8
+     - 118.5
+     - 172.9
+     - 195.9
 
 In scan shift both clocks run at 100 MHz. In memory BIST `clk` runs at
 1.0 GHz and `ctl_clk` at 500 MHz as in function.
@@ -318,7 +318,7 @@ boundary first, and the table is cleared after the test. `bist_done` and
 `bist_fail` report the result, and `bist_done` stays high until the next
 start or a core reset.
 
-In run R11 a shift simulation through every chain passed on the final
+In run R13 a shift simulation through every chain passed on the final
 netlist, and so did the memory BIST, in which `bist_done` rose 2,570 cycles
 of `clk` after `bist_start` on an idle block.
 
@@ -367,6 +367,6 @@ port's driver. The model writer sets the derates, port delays and loads
 aside, so the arcs are nominal. Each model holds the insertion delay of both
 clocks as its clock tree path. The constraints count the port budgets from
 the mean clock arrival at the port registers, while a model counts from the
-clock pin, so its input hold times contain the insertion delay (122 ps on
+clock pin, so its input hold times contain the insertion delay (135 ps on
 `lan_in_tdata[0]` in the slow model), which a chip tree that meets the
 insertion delay above takes back.

@@ -611,3 +611,31 @@ tree, where hold is not meaningful. Cell area leaves out the macros.
      - 71,852 cells, 10 macros
      - 11,007
      - `closure-r11.rst`
+   * - R12
+     - `make final` on a clean clone of d928b14 (the RTL mends), ECO and
+       final again at 2a23d02 and 90d3f10, 8 threads; sign-off at 0e02c48,
+       stopped after DRC
+     - GDS; hold -1.4 ps at FF (bank 0) before the ECO's macro step, met
+       after it; `equiv` and `gatesim` FAIL (a load moved by the scan
+       reorder)
+     - +8.8
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0 router faults, DRC passed
+     - 71,852 cells, 10 macros
+     - not recorded
+     - `closure-r13.rst`
+   * - R13
+     - R12's build from its placement on, tree stage to final at 3b772d7,
+       8 threads; `make signoff SIGNOFF_ARGS=--record` at 5c8907a
+     - GDS and sign-off: SIGNOFF OPEN, 28 checks passed, `design` open on
+       the tool row (13 bench runs against 12); own checks passed
+     - +12.0
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0 router faults, DRC passed
+     - 71,852 cells, 10 macros
+     - 11,010
+     - `closure-r13.rst`

@@ -10,62 +10,64 @@ clock, a 500 MHz AXI4-Lite control clock and ten SRAM macros, implemented with
 OpenROAD-flow-scripts and the project's own floorplan, power-grid, scan and
 clock-tree scripts.
 
-![R11, routed: flops by unit around the macro row (the picture of R10, which R11 repeated)](runs/r10-final.png)
+![R13, routed: flops by unit around the macro row](runs/r13-final.png)
 
-![R11's clock tree: root and trunk along the macro row in yellow, tap wires in orange, branch wires in blue, leaf buffers in green and clock gates in magenta](runs/r10-clock.png)
+![R13's clock tree: root and trunk along the macro row in yellow, tap wires in orange, branch wires in blue, leaf buffers in green and clock gates in magenta](runs/r13-clock.png)
 
-The block is signed off. Run R11, the release run of release 1.2, one
-`make signoff` on a clean clone of commit 3e29424 with an empty build
-folder, gave `SIGNOFF PASS` at `clat` with 30 checks passed in every mode
-and corner, and every own check passed (scan shift through all eight chains
-and memory BIST on the final netlist, the four-state reset check, SLVT
-share, utilization, clock insertion, skew and macro lead), and `signoff
-run signoff/clat.toml --release` on its build gave `SIGNOFF PASS` too.
-Release 1.2
-draws the clock tree by script along the macro row in place of the tree
-builder's tree, which lowered the virus power from 46.34 to 34.58 mW. R11
-repeated run R10, the clean run of the first candidate, exactly, and the
-committed views equal the rebuilt ones. The RTL is frozen, with an outline
-of 355.320 x 88.830 um. The SRAM views are abstract and typical only, so
-every figure that passes through a macro (timing, power, drop) is an
-estimate.
+Release 1.2, commit 3e29424, is signed off: its release run R11, one
+`make signoff` on a clean clone with an empty build folder, gave `SIGNOFF
+PASS` at `clat` with 30 checks passed and every own check passing, and
+`signoff run signoff/clat.toml --release` on its build gave `SIGNOFF PASS`
+too. Main after it holds four repairs of the RTL and the sign-off
+configuration, and two mends of the flow that their new layout called for
+(below). Their run R13 gave `SIGNOFF OPEN`: every check passed in every
+mode and corner but one item of the design check, which the locked bench
+list cannot meet (13 runs, where the command allows 12) and which stands
+open on a `tool:` row in signoff/pending, and every own check passed (scan
+shift through all eight chains and memory BIST on the final netlist, the
+four-state reset check, SLVT share, utilization, clock insertion, skew and
+macro lead). Main is therefore not signed off. Release 1.2 draws the clock
+tree by script along the macro row in place of the tree builder's tree,
+which lowered the virus power from 46.34 to 34.58 mW. The outline is
+355.320 x 88.830 um. The SRAM views are abstract and typical only, so every
+figure that passes through a macro (timing, power, drop) is an estimate.
 
 ## Targets and measured results
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; frozen, antenna, levels and faults not applicable | 3e29424, run R11 |
-| upstream throughput (`up_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | 3e29424, run R11 |
-| downstream throughput (`down_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | 3e29424, run R11 |
-| upstream latency (`up_latency_cycles`) | at most 12 | 9 | 3e29424, run R11 |
-| downstream latency (`down_latency_cycles`) | at most 12 | 12 | 3e29424, run R11 |
-| testbench runs, RTL and both netlists | all pass | 16 of 16 bench items; 24 of 24 gate-level items | 3e29424, run R11 |
-| line and branch coverage | 90% | 99.2% lines, 98.8% branches | 3e29424, run R11 |
-| mutants, all modules | 26 of 30 | 28 of 30, passed | 3e29424, run R11 |
-| mutants, control logic | 14 of 20 | 19 of 20, passed | 3e29424, run R11 |
-| RTL against the netlist | every register matched | passed; 14 constant registers listed as folded | 3e29424, run R11 |
-| instances | about 50,000 | 71,852 cells placed (taps and fill not counted), 10 macros | 3e29424, run R11 |
-| utilization | 53% at placement | 53.1% at floorplan; 46.9% of the core less macros after routing | 3e29424, run R11, `scripts/check_cells.py` |
-| outline | 4:1, 31,563.0 to 31,563.2 um2 | 355.320 x 88.830 um die, 31,563.1 um2 | 3e29424, run R11 |
-| setup, every mode, SS | 0 ps | +12.8 ps (func and bist) | 3e29424, run R11 |
-| hold, every mode, FF, TT and SS | 0 ps; release 1.2: +5 ps | +8.5 ps at FF, +10.3 ps at TT, +12.3 ps at SS | 3e29424, run R11 |
-| port skew of `clk` | within 5% of the period or 30 ps of the mean; release 1.2: at most 45 ps | 17.2 ps at FF, 16.9 ps at TT, 21.1 ps at SS in func and bist (limit 50 ps), passed | 3e29424, run R11 |
-| port skew of `ctl_clk` | within 5% of the period or 30 ps of the mean | 31.3 ps at FF, 35.5 ps at TT, 42.9 ps at SS (limit 100 ps), passed | 3e29424, run R11 |
-| clock-pin slew at TT | at most 60 ps | 39.1 ps, no pin over | 3e29424, run R11 |
-| signal slew | at most 320 ps | no pin over at any corner, worst 300 ps at SS | 3e29424, run R11 |
-| clock insertion delay, SS | at most 400 ps | 321.4 ps `clk`, 311.5 ps `ctl_clk` | 3e29424, run R11, `scripts/check_clock.tcl` |
-| clock skew over all registers, SS | at most 100 ps | 80.6 ps `clk`, 70.2 ps `ctl_clk` | 3e29424, run R11, `scripts/check_clock.tcl` |
-| macro clock lead | 110 +/- 30 ps | 89.8 to 130.4 ps | 3e29424, run R11, `scripts/check_clock.tcl` |
-| SLVT share | at most 25% | 1.0% (730 of 71,852 cells) | 3e29424, run R11, `scripts/check_cells.py` |
-| virus power, estimate | release 1.2: at most 41.7 mW | 34.58 mW, of which the clock network 5.02 mW (release 1.1: 46.34 and 16.79 mW) | 3e29424, run R11 |
-| static IR drop, VDD, at the virus power (34.6 mW, estimate) | at most 2.4% | 8.51 mV, 1.35% | 3e29424, run R11, `make handoff` |
-| static IR drop, VSS, at the virus power | at most 2.4% | 10.41 mV, 1.65% | 3e29424, run R11, `make handoff` |
-| static IR drop, VDD, at 1.25 times the virus power (43.2 mW) | at most 3% | 10.63 mV, 1.69% | 3e29424, run R11, `make handoff` |
-| static IR drop, VSS, at 1.25 times the virus power | at most 3% | 13.01 mV, 2.06% | 3e29424, run R11, `make handoff` |
-| DRC, routing, LVS | clean | 0 router faults, DRC passed (0 beyond the stock markers), LVS passed (metal traced, no device deck) | 3e29424, run R11 |
-| scan shift through all chains, final netlist | pass | 7 chains of 1,965 or 1,966 flops and one of 443 flops, all pass | 3e29424, run R11, `tests/gatelevel/run.sh` |
-| memory BIST, final netlist | pass | pass after 2,570 cycles | 3e29424, run R11, `tests/gatelevel/run.sh` |
-| no control output unknown after reset | pass | pass (RTL) | 3e29424, run R11, `tests/xcheck/run.sh` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed; the design check's count of bench runs open on a tool row (13 locked runs against the check's 12); frozen, antenna, levels, faults and record not applicable | 5c8907a, run R13 |
+| upstream throughput (`up_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | 5c8907a, run R13 |
+| downstream throughput (`down_beats_per_cycle`) | 1.0 | 1.0000 (virus workload) | 5c8907a, run R13 |
+| upstream latency (`up_latency_cycles`) | at most 12 | 9 | 5c8907a, run R13 |
+| downstream latency (`down_latency_cycles`) | at most 12 | 12 | 5c8907a, run R13 |
+| testbench runs, RTL and both netlists | all pass | 17 of 17 bench items (13 runs); 26 of 26 gate-level items | 5c8907a, run R13 |
+| line and branch coverage | 90% | 99.2% lines, 98.7% branches | 5c8907a, run R13 |
+| mutants, all modules | 26 of 30 | 28 of 30, passed | 5c8907a, run R13 |
+| mutants, control logic | 14 of 20 | 19 of 20, passed | 5c8907a, run R13 |
+| RTL against the netlist | every register matched | passed; 9 constant registers listed as folded | 5c8907a, run R13 |
+| instances | about 50,000 | 71,852 cells placed (taps and fill not counted), 10 macros | 5c8907a, run R13 |
+| utilization | 53% at placement | 53.7% at placement; 46.9% of the core less macros after routing | 5c8907a, run R13, `scripts/check_floorplan.py`, `scripts/check_cells.py` |
+| outline | 4:1, 31,563.0 to 31,563.2 um2 | 355.320 x 88.830 um die, 31,563.1 um2 | 5c8907a, run R13 |
+| setup, every mode, SS | 0 ps | +12.0 ps (func and bist) | 5c8907a, run R13 |
+| hold, every mode, FF, TT and SS | 0 ps; release 1.2: +5 ps | +6.8 ps at FF, +11.1 ps at TT, +9.9 ps at SS | 5c8907a, run R13 |
+| port skew of `clk` | within 5% of the period or 30 ps of the mean; release 1.2: at most 45 ps | 29.6 ps at FF, 29.5 ps at TT, 30.2 ps at SS in func and bist (limit 50 ps), passed | 5c8907a, run R13 |
+| port skew of `ctl_clk` | within 5% of the period or 30 ps of the mean | 52.0 ps at FF, 57.5 ps at TT, 65.5 ps at SS (limit 100 ps), passed | 5c8907a, run R13 |
+| clock-pin slew at TT | at most 60 ps | 38.1 ps, no pin over | 5c8907a, run R13 |
+| signal slew | at most 320 ps | no pin over at any corner, worst 299 ps at SS | 5c8907a, run R13 |
+| clock insertion delay, SS | at most 400 ps | 346.5 ps `clk`, 330.4 ps `ctl_clk` | 5c8907a, run R13, `scripts/check_clock.tcl` |
+| clock skew over all registers, SS | at most 100 ps | 79.3 ps `clk`, 92.1 ps `ctl_clk` | 5c8907a, run R13, `scripts/check_clock.tcl` |
+| macro clock lead | 110 +/- 30 ps | 93.4 to 134.7 ps | 5c8907a, run R13, `scripts/check_clock.tcl` |
+| SLVT share | at most 25% | 2.5% (1,805 of 71,852 cells) | 5c8907a, run R13, `scripts/check_cells.py` |
+| virus power, estimate | release 1.2: at most 41.7 mW | 34.82 mW, of which the clock network 4.96 mW (release 1.1: 46.34 and 16.79 mW) | 5c8907a, run R13 |
+| static IR drop, VDD, at the virus power (34.8 mW, estimate) | at most 2.4% | 9.41 mV, 1.49% | 5c8907a, run R13, `make handoff` |
+| static IR drop, VSS, at the virus power | at most 2.4% | 10.48 mV, 1.66% | 5c8907a, run R13, `make handoff` |
+| static IR drop, VDD, at 1.25 times the virus power (43.5 mW) | at most 3% | 11.76 mV, 1.87% | 5c8907a, run R13, `make handoff` |
+| static IR drop, VSS, at 1.25 times the virus power | at most 3% | 13.10 mV, 2.08% | 5c8907a, run R13, `make handoff` |
+| DRC, routing, LVS | clean | 0 router faults, DRC passed (0 beyond the stock markers), LVS passed (metal traced, no device deck) | 5c8907a, run R13 |
+| scan shift through all chains, final netlist | pass | 7 chains of 1,965 or 1,966 flops and one of 443 flops, all pass | 5c8907a, run R13, `tests/gatelevel/run.sh` |
+| memory BIST, final netlist | pass | pass after 2,570 cycles | 5c8907a, run R13, `tests/gatelevel/run.sh` |
+| no control output unknown after reset | pass | pass (RTL) | 5c8907a, run R13, `tests/xcheck/run.sh` |
 
 Runs are recorded in [runs/](runs/README.rst). Figures from the unit-level
 timing scripts of the development are not in this table.
@@ -73,31 +75,70 @@ timing scripts of the development are not in this table.
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the design review table,
-the Murphi models, the RTL (frozen), the reference model and the
-self-checking testbench with a faulty-macro run, the power virus, the
-constraints for the three modes, and the flow to GDS with the designed
-floorplan, scan, scan-enable tree, the clock tree drawn by script along the
-macro row with its macro lead, the M8 and M9 grid, calibrated parasitic
-estimates and margins, and the ECO stage on the routed database. Sign-off
-passed in run R8 from a clean checkout, in run R9, the release run of
-release 1.1, and in run R11, the release run of release 1.2, which replaced
-the tree builder's tree by the drawn one. The specification's test section
-lists the three mutants that survive, with the reason that no test at the
-ports can see them. `make handoff` writes every hand-off view.
+the Murphi models, the RTL with its repairs after release 1.2, the
+reference model and the self-checking testbench with a faulty-macro run
+and a regression run, the unit testbenches of the table and the
+reassembly, the power virus, the constraints for the three modes, and the
+flow to GDS with the designed floorplan, scan, scan-enable tree, the clock
+tree drawn by script along the macro row with its macro lead, the M8 and
+M9 grid, calibrated parasitic estimates and margins, and the ECO stage on
+the routed database. Sign-off passed in run R8 from a clean checkout, in
+run R9, the release run of release 1.1, and in run R11, the release run of
+release 1.2. The specification's test section lists the three mutants that
+survive, with the reason that no test at the ports can see them. `make
+handoff` writes every hand-off view.
 
-Open and thin: the hold buffers were not reduced (8,398 against release
-1.1's 8,290): the drawn tree cut those of the tree stage from 3,940 to
-1,660, but global route added more. The beat buffers lead the registers by
-129.2 and 130.4 ps, inside 110 +/- 30 ps but near its top, and the tree is
-sized on placement estimates that read the far banks' clocks 20 to 40 ps
-early. The instance count stands above the plan's estimate. Legal traffic
+Open: the design check's item `bench/runs` fails on every run of main,
+because the locked design.json lists 13 bench runs and the check allows at
+most 12. It stands in signoff/pending as a `tool:` row, and the bench check,
+which runs all 13 and needs each to pass, stands in for it, so the best
+verdict that main can reach is `SIGNOFF OPEN` and `--release` cannot pass.
+R13 was not a clean run of its commit from an empty build folder: it took
+run R12's synthesis, floorplan and placement, whose inputs are the same,
+and rebuilt the stages from the clock tree on.
+
+Thin: the hold buffers rose to 8,834 (8,398 in release 1.2). The beat
+buffers lead the registers by 132.9 and 134.7 ps, inside 110 +/- 30 ps but
+near its top, and the ECO stage's macro step could not take the macro root
+to SLVT for that reason. Hold at FF (+6.8 ps) rests on one ECO swap of bank
+0's clock gate to SLVT. `ctl_clk` spreads over 92.1 ps of its 100 ps skew
+target. The instance count stands above the plan's estimate. Legal traffic
 of back-to-back 2 KiB datagrams, or of more than four direct packets behind
 each reassembled datagram, holds `wan_in` below one beat per cycle (0.58 at
 worst), and the bench reports throughput as a figure only. The sign-off's
 DRC reads a sample of the die's windows, its LVS traces metal only (the kit
-has no device deck), and its RTL comparison leaves 133 of 45,190 compare
-points to random simulation. [The record of run R11](runs/closure-r11.rst)
-lists what it left out, and the list under Releases below gives the rest.
+has no device deck), and its RTL comparison leaves 134 of 45,190 compare
+points to random simulation. [The record of runs R12 and
+R13](runs/closure-r13.rst) lists what they left out, and the list under
+Releases below gives the rest.
+
+## Repairs after release 1.2
+
+Main after release 1.2 holds four repairs, each with a test that fails on
+release 1.2's code (a5d7aef) and passes now:
+
+- A table read during the table clear no longer takes a cycle from a bank
+  slice's clear, and `clear_busy` stays high until every slice has written
+  its last word, so no lookup after the clear sees a mapping from before it
+  (the regression run, cases `clear_reads` and `bist_clear`).
+- With the block pool full, a fragment over received words and words that
+  find no block is an overlap that discards its datagram, not a duplicate
+  (the reassembly's unit testbench with 16 contexts).
+- A WAN packet whose payload length exceeds 65,515 is dropped as
+  malformed, since its IPv4 total length would not fit in 16 bits (the
+  regression run, case `payload_limit`).
+- Five register bits of the lookup core's reverse and table read paths that
+  the sign-off configuration listed as constant are compared: synthesis
+  merges each with the hit flag loaded beside it, and the `rtl` check
+  matches them.
+
+The new layout found two faults of the flow, both mended: the ECO stage
+now also meets a hold miss at a macro input by the macro's clock gate, and
+the tree stage's scan reorder no longer moves a functional load that
+shares a buffer with the path to `scan_out`. Run R12 built the repaired RTL from an empty build folder and found both faults; run R13 rebuilt R12's layout from the clock tree on with the mends and gave the figures in the table above. [The record
+of runs R12 and R13](runs/closure-r13.rst) gives the causes, the fixes and
+the figures before and after. No ECO script or metal patch of the release
+1.2 layout exists outside the flow's own stages, so none is kept.
 
 ## Release 1.2: the drawn clock tree
 
@@ -148,7 +189,7 @@ scan chain list that the stage reads, so R10 ordered its chains otherwise
 and its views differ from D7's. The tree stage now keeps the placement's
 list apart. The second candidate, commit 3e29424, took R10's views and
 renewed runs/signoff.csv from R10, and its clean run R11 repeated R10 and
-gave SIGNOFF PASS (the table at the top).
+gave SIGNOFF PASS ([its record](runs/closure-r11.rst)).
 
 ## Documents
 
@@ -247,8 +288,8 @@ between the two clocks in the constraints (the sign-off's modes read the
 same constraints as before). Its release run R9, `make signoff` on a clean
 clone of dcad11d, gave SIGNOFF PASS with 30 checks passed and every own
 check passing, and `signoff run signoff/clat.toml --release` on that build
-gave SIGNOFF PASS with 30 checks passed and no line failing. The table above
-gives its figures, and [its record](runs/closure-r9.rst) compares them with
+gave SIGNOFF PASS with 30 checks passed and no line failing. [Its
+record](runs/closure-r9.rst) gives its figures and compares them with
 run R8's. The commit after dcad11d that records R9 changes only documents
 and runs/.
 
@@ -277,8 +318,8 @@ and hold at FF rose from +3.4 to +8.5 ps. Its release run R11, `make
 signoff` on a clean clone of 3e29424, gave SIGNOFF PASS with every own
 check passing and repeated run R10, from which 3e29424 took its views and
 runs/signoff.csv, and `signoff run signoff/clat.toml --release` on that
-build gave SIGNOFF PASS with 30 checks passed and no line failing. The table above gives its figures,
-[its record](runs/closure-r11.rst) the run and its worst paths, and
+build gave SIGNOFF PASS with 30 checks passed and no line failing.
+[Its record](runs/closure-r11.rst) gives its figures, the run and its worst paths, and
 [the trials' record](runs/drawn-tree.rst) the tree's trials and a
 before-and-after table. The commit after 3e29424 that records R11 changes
 only documents and runs/.
@@ -309,3 +350,7 @@ What the sign-off of release 1.2 leaves out, and what stands thin:
   not run again after the changes of release 1.2; by reading, they leave it
   as it was (its macro trim stays at 15 ps, the ECO's capture-side step runs
   only with the drawn tree, and a clean run reads the same chain list).
+
+Main after release 1.2 is not a release. It holds the repairs above, and
+its run R13 gave SIGNOFF OPEN on the one `tool:` row, which `--release`
+does not admit, so `--release` was not run.
