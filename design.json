@@ -60,8 +60,7 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5",
       "+test=bist",
       "+test=bist_fault +stuck_ram=g_slice[4] +stuck_regfile=u_upstream",
-      "+test=stress",
-      "+test=regression"
+      "+test=stress"
     ]
   },
   "spec": "doc/specification.rst",

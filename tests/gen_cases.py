@@ -1164,6 +1164,9 @@ def table_run(seed=7):
     run.settle()
     for index in taken:
         run.check_entry(index, run.model.entry(index).word())
+    run.restart()
+    clear_reads_case(run)
+    payload_limit_case(run)
     run.end()
     return run
 
@@ -2114,15 +2117,6 @@ def payload_limit_case(run):
     assert run.down_entry(index).counts == ["DN_PACKETS"]
 
 
-def regression_run(seed=43):
-    run = Run("regression", seed, 300000)
-    run.start(base_config(run.rng))
-    clear_reads_case(run)
-    payload_limit_case(run)
-    run.end()
-    return run
-
-
 RUNS = {
     "workload": (workload_run, "+test=workload"),
     "latency": (latency_run, "+test=latency"),
@@ -2136,7 +2130,6 @@ RUNS = {
     "bist": (bist_run, "+test=bist"),
     "bist_fault": (bist_fault_run, "+test=bist_fault +stuck_ram=g_slice[4] +stuck_regfile=u_upstream"),
     "stress": (stress_run, "+test=stress"),
-    "regression": (regression_run, "+test=regression"),
 }
 
 
