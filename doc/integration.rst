@@ -11,10 +11,9 @@ the east edge. Signals are routed inside the block on M1 to M7, and M8 and M9
 carry only the supply.
 
 These notes give what the hand-off views do not. The views and every figure
-in these notes come from run R13 at commit 5c8907a, the layout of the
+in these notes come from run R15 at commit b81c349, the layout of the
 repairs after release 1.2, whose sign-off passed every check in every mode
-and at every corner but the design check's count of bench runs (a fault of
-the command, listed as open), with every own check passing. The block draws
+and at every corner, with every own check passing. The block draws
 its clock tree by script along the macro row, in place of the tree
 builder's tree of release 1.1 (run R9), which lowered the virus power from
 46.34 to 34.8 mW.
@@ -66,7 +65,7 @@ and `FLOW_ECO=0` leaves it out.
      - static drop of each rail at the virus power and at 1.25 times it, its
        map and the feed points
 
-Read with `clat.v`, the SPEF leaves 803 drivers without parasitics. The
+Read with `clat.v`, the SPEF leaves 20 drivers without parasitics. The
 read-back of `make handoff` checks that none of them drives a load.
 
 Placement on the bump grid
@@ -122,7 +121,7 @@ count as idle when the file is read. Every power and drop figure in these
 notes is an estimate, because the SRAM views are abstract and
 typical-only.
 
-.. list-table:: Power of the virus workload in mW at the slow corner, run R13
+.. list-table:: Power of the virus workload in mW at the slow corner, run R15
    :header-rows: 1
 
    * - part
@@ -141,7 +140,7 @@ typical-only.
      - 15.98
      - 15.44
    * - total
-     - 34.82
+     - 34.83
      - 33.99
    * - leakage, included above
      - 2.45
@@ -154,7 +153,7 @@ the virus power, and the limit is 2.4% at the virus power. The percentages
 below are of the 0.63 V supply, and the pin positions are in um from the
 block's origin.
 
-.. list-table:: Static drop, run R13
+.. list-table:: Static drop, run R15
    :header-rows: 1
 
    * - rail
@@ -162,8 +161,8 @@ block's origin.
      - at 1.25 times the virus power (at most 3%)
      - worst pin
    * - VDD
-     - 9.41 mV (1.49%)
-     - 11.76 mV (1.87%)
+     - 9.43 mV (1.50%)
+     - 11.78 mV (1.87%)
      - the root buffer of the register clock net of `clk` (`clk_root`), (177.66, 44.55)
    * - VSS
      - 10.48 mV (1.66%)
@@ -184,7 +183,7 @@ asynchronous to either clock apart from the two reset pins.
 Each clock has its own tree inside the block, and the sign-off times the
 paths between the two domains from edges that are aligned at the pins, so the
 two clocks must arrive aligned at the block's pins. Inside the block the mean
-arrival of `ctl_clk` is 9.4 ps behind that of `clk` at the slow corner. The
+arrival of `ctl_clk` is 8.9 ps behind that of `clk` at the slow corner. The
 chip's tree must treat each clock pin as a sink with the insertion delay
 below, so that the neighbours' registers are clocked together with the
 block's port registers. The figures are the arrival of the active edge at
@@ -192,7 +191,7 @@ every register and macro clock pin (13,768 of `clk`, the 10 macros among
 them, and 443 of `ctl_clk`), from an ideal edge at the pin, with extracted
 parasitics and without derates.
 
-.. list-table:: Clock insertion delay in ps, run R13
+.. list-table:: Clock insertion delay in ps, run R15
    :header-rows: 1
 
    * - clock
@@ -202,34 +201,34 @@ parasitics and without derates.
      - max
    * - `clk`
      - SS
-     - 136.5
-     - 264.4
-     - 308.1
+     - 137.1
+     - 264.6
+     - 307.9
    * - `clk`
      - TT
-     - 109.3
-     - 205.0
-     - 244.7
+     - 109.9
+     - 205.2
+     - 244.4
    * - `clk`
      - FF
-     - 94.2
-     - 171.6
-     - 209.5
+     - 94.7
+     - 171.7
+     - 209.1
    * - `ctl_clk`
      - SS
-     - 203.2
-     - 273.8
-     - 301.5
+     - 203.1
+     - 273.5
+     - 301.7
    * - `ctl_clk`
      - TT
-     - 148.7
-     - 209.5
-     - 234.0
+     - 148.6
+     - 209.3
+     - 233.7
    * - `ctl_clk`
      - FF
      - 118.5
-     - 172.9
-     - 195.9
+     - 172.7
+     - 195.6
 
 In scan shift both clocks run at 100 MHz. In memory BIST `clk` runs at
 1.0 GHz and `ctl_clk` at 500 MHz as in function.
@@ -318,7 +317,7 @@ boundary first, and the table is cleared after the test. `bist_done` and
 `bist_fail` report the result, and `bist_done` stays high until the next
 start or a core reset.
 
-In run R13 a shift simulation through every chain passed on the final
+In run R15 a shift simulation through every chain passed on the final
 netlist, and so did the memory BIST, in which `bist_done` rose 2,570 cycles
 of `clk` after `bist_start` on an idle block.
 

@@ -395,10 +395,10 @@ therefore holds `test_mode` and `scan_en` high for half of the time in
 functional operation, changes `bist_start` and every AXI4-Lite input at
 random, and changes the stream data whether or not a beat is valid. No
 sequence at the ports can produce such a load. The virus is the worst legal
-load and remains the worst case on record. In run R13 (the repairs after
-release 1.2, with the drawn clock tree) it drew 34.82 mW at the slow corner
+load and remains the worst case on record. In run R15 (the repairs after
+release 1.2, with the drawn clock tree) it drew 34.83 mW at the slow corner
 (an estimate, because the SRAM views are typical and abstract), with a
-worst drop of 1.49% on VDD and 1.66% on VSS at the virus power and 1.87%
+worst drop of 1.50% on VDD and 1.66% on VSS at the virus power and 1.87%
 and 2.08% at 1.25 times, against the limits of 2.4% and 3%. In run R11
 (release 1.2) it drew 34.58 mW. In run R9 (release 1.1, the tree
 builder's tree with SLVT buffers) it drew 46.34 mW, with 1.78% and 1.85%.

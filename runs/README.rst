@@ -630,7 +630,8 @@ tree, where hold is not meaningful. Cell area leaves out the macros.
      - R12's build from its placement on, tree stage to final at 3b772d7,
        8 threads; `make signoff SIGNOFF_ARGS=--record` at 5c8907a
      - GDS and sign-off: SIGNOFF OPEN, 28 checks passed, `design` open on
-       the tool row (13 bench runs against 12); own checks passed
+       `bench/runs` (the lock then listed 13 bench runs, one more than
+       the twelve that the bench may have); own checks passed
      - +12.0
      - 0
      - +6.8 (FF)
@@ -639,3 +640,31 @@ tree, where hold is not meaningful. Cell area leaves out the macros.
      - 71,852 cells, 10 macros
      - 11,010
      - `closure-r13.rst`
+   * - R14
+     - f3ca24e (table run with the three cases, twelve bench runs),
+       `make signoff SIGNOFF_ARGS=--record` on a clean clone, empty build
+       folder, 8 threads
+     - GDS and sign-off: SIGNOFF FAIL on `rebuilt` alone (the layout
+       differs from R13's from the clock tree on, so the committed views
+       did); own checks passed
+     - +7.1
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0 router faults, DRC passed
+     - 71,852 cells, 10 macros
+     - 11,010
+     - `closure-r15.rst`
+   * - R15
+     - b81c349 (R14's views), `make signoff SIGNOFF_ARGS=--record` on a
+       clean clone, empty build folder, 8 threads
+     - GDS and sign-off: SIGNOFF PASS, 29 checks passed, own checks
+       passed; R14 repeated exactly; `--release` SIGNOFF PASS, 30 checks
+     - +7.1
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0 router faults, DRC passed
+     - 71,852 cells, 10 macros
+     - 11,010
+     - `closure-r15.rst`

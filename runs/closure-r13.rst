@@ -69,12 +69,14 @@ macro output switching, drop 1.49% on VDD and 1.66% on VSS, 1.87% and
 verdict is not SIGNOFF PASS, so `make signoff` ends with status 2. `record` was not applicable, since `--record` wrote
 runs/signoff.csv.
 
-The design check's one open item is a fault of the command, listed in
-signoff/pending: the locked design.json lists 13 bench runs (the regression
-run is the thirteenth), and the check allows at most twelve. The bench check
-runs all 13 and each passed, which stands in for the item. The verdict is
-therefore SIGNOFF OPEN, not SIGNOFF PASS, and `--release` was not run,
-because it admits no open item.
+The design check's one open item is `bench/runs`: the locked design.json
+then listed 13 bench runs (the regression run was the thirteenth), one more
+than the twelve that the bench may have. It stood as a row of
+signoff/pending, and the bench check ran all 13 and each passed. The
+verdict was therefore SIGNOFF OPEN, not SIGNOFF PASS, and `--release` was
+not run, because it admits no open item. The lock was later changed to run
+the regression run's cases at the end of the table run, and runs R14
+and R15 ([their record](closure-r15.rst)) are the sign-off of that change.
 
 Repairs
 -------
@@ -240,7 +242,7 @@ Before and after
      - repairs (R13, 5c8907a)
    * - verdict
      - SIGNOFF PASS, 30 checks
-     - SIGNOFF OPEN, 28 checks passed, `design` open on the tool row
+     - SIGNOFF OPEN, 28 checks passed, `design` open on `bench/runs`
    * - bench items, gate-level items
      - 16 of 16, 24 of 24
      - 17 of 17 (13 runs), 26 of 26
@@ -299,7 +301,7 @@ Before and after
 Left out and weak
 -----------------
 
-- The verdict is SIGNOFF OPEN, not PASS, for the tool row above, and
+- The verdict is SIGNOFF OPEN, not PASS, for the open item above, and
   `--release` was not run.
 - R13 is not a clean run of 5c8907a from an empty build folder. It took
   R12's synthesis, floorplan and placement, made from the same inputs at
