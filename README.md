@@ -20,7 +20,8 @@ clean clone with an empty build folder, gave `SIGNOFF PASS` at `clat` with
 chains and memory BIST on the final netlist, the four-state reset check,
 SLVT share, utilization, clock insertion, skew and macro lead), and
 `signoff run signoff/clat.toml --release` on its build gave `SIGNOFF PASS`
-with 30 checks passed. Main holds release 1.2 (commit 3e29424, signed off
+with 30 checks passed; the commit after b81c349 that records R15 changes
+only documents and runs/. Main holds release 1.2 (commit 3e29424, signed off
 by its release run R11) with four repairs of the RTL and the sign-off
 configuration and two mends of the flow that their new layout called for
 (below). Release 1.2 draws the clock tree by script along the macro row in
